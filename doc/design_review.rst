@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The block plan was reviewed against the block specification before design
+work began. Each finding was shown with a concrete case, worked step by step
+through the plan, and the plan was then fixed. A row's status becomes closed
+when the test or run that covers it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 25 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - With R fed by accepted bytes alone, n·Cm equals the store content at
+       each boundary, at most 512n bytes. A greedy client on one slot gets
+       Cm = 0 and then 512 forever (3.4% fill), and a constant-rate client
+       overflows in its first period.
+     - serious
+     - R also adds a gain times the fill error, Cm = min(Pserver, floor(R/n)),
+       the count window closes before the JC frame, and a channel starts from
+       ``NOMINAL_CM``.
+     - Bench runs ``test=workload`` (Cm = Pserver on every channel from
+       reset) and ``test=constant_rate`` (settles at half fill without
+       overflow).
+     - open
+   * - R2
+     - A G.709 far end on slots 0 and 1 with Cm = 15,231 puts data in column
+       25, which the extractor took as stuff. JC were read from the lowest
+       slot, and an all-zero JC passes CRC-8.
+     - serious
+     - Slots interleaved by byte, one byte of each owned slot in every GMP
+       word, and JC read only in the frame of the channel's highest slot.
+     - ``test=columns``, against a column table from ITU-T G.709 Annex D for
+       channels of 2 and 3 slots, with all-zero overhead in the other frames.
+     - open
+   * - R3
+     - A channel on all eight slots needs one staging entry a cycle. Three
+       entries per channel against a prefetch loop of about seven cycles give
+       it 0.43, so it sends bytes that it does not have.
+     - serious
+     - Staging belongs to slots, three entries each, served in turn. A slot
+       uses at most two bytes a word.
+     - ``test=all_slots`` and ``test=workload``, with valid on every cycle for
+       a whole row.
+     - open
+   * - R4
+     - The throughput figure counted line words, so it read 100 with every
+       word stuffed. It also counted the start-up period and the standing
+       store fill.
+     - serious
+     - Client data bytes over 16 times the valid words, in the worse
+       direction, over whole multiframes after the loops settle, with stuff
+       excluded.
+     - ``test=workload``, its figure and its stated settling rule.
+     - open
+   * - R5
+     - A ring write during ``rst_n`` got no answer and was performed after the
+       reset. A toggle handshake replayed a finished request, and
+       ``ring_rst_n`` alone made a phantom request.
+     - serious
+     - ``rst_n`` is synchronized onto ``ring_clk`` with immediate assertion,
+       a request during a core reset is answered with status 1, and either
+       reset clears both halves of a four-phase handshake.
+     - ``test=core_reset`` and ``test=ring_reset``, with requests in the last
+       ring cycle before each reset and the first after each release.
+     - open
+   * - R6
+     - ``client_out_ready`` held low for about 225 cycles fills every demap
+       region, and a client that stops at a period start empties a mapper
+       region within 3 us while the distributor goes on reading. The
+       one-entry gap was only asserted.
+     - serious
+     - A fill check on every pointer pair, with drop, skip and send-zero
+       outcomes and a counter for each.
+     - ``test=backpressure`` and ``test=client_stop``, and the store's gap
+       assertion.
+     - open
+   * - R7
+     - Adding slot 4 to a channel on slot 0 with Cm = 15,000 sent 30,000
+       bytes from about 15,000, and the read pointer ran through unwritten
+       entries.
+     - serious
+     - The map is pending until a boundary, Cm is computed with the pending
+       slot count, the map switches one boundary later in both directions,
+       and the changed channels restart.
+     - ``test=map_change``, which adds and removes a slot in traffic and
+       checks that the other channels lose nothing.
+     - open
+   * - R8
+     - Holding ``scan_en`` at 0 in ``func`` and 1 in ``shift`` is refused by
+       sign-off, and the fall of ``scan_en`` before capture was never timed.
+     - serious
+     - In ``shift`` only ``test_mode`` is held. ``scan_en`` is timed with its
+       18 ns budget and gets a buffer tree.
+     - The early sign-off run in CI and the full sign-off in ``shift`` mode.
+     - open
+   * - R9
+     - At about 29,000 cells (0.58 to 0.89 mm²) the middle, 839 um by the
+       outline's height, would run at 70 to 76% before the clock tree and
+       repair and 87 to 98% after, against about 68% that routes on this kit.
+     - serious
+     - A region budget with the store-side logic in the gaps between the SRAM
+       pairs, about 55% in the middle and 60% in the gaps.
+     - The floorplan check's region density report at placement.
+     - open
+   * - R10
+     - The SRAM hold figures came from the tables' smallest slews. At real
+       slews each input needs about 0.72 ns of delay at slow and 0.30 ns at
+       fast.
+     - minor
+     - Hold is repaired at both corners, with room for two delay cells on
+       each input in the pair channels.
+     - Hold at slow and fast after the clock tree (full sign-off).
+     - open
+   * - R11
+     - The SRAM read path has about 1.1 ns of margin, which no RTL change
+       widens, and a macro clocked 150 ps late takes 14% of it.
+     - minor
+     - Each SRAM clock pin is within 0.3 ns of its read registers and never
+       later than them.
+     - Paths from the SRAM clock pins after the clock tree.
+     - open
+   * - R12
+     - ``VDD!`` covers only the 47 um at each macro's pin edge, so a core
+       Metal5 pitch of 75.6 um crosses it only about 59% of the time.
+     - minor
+     - A macro grid whose straps are placed by script in each supply band.
+     - Sign-off's macros and grid checks.
+     - open
+   * - R13
+     - The finding asked for a block share of the 3% IR drop limit.
+     - minor
+     - None. The specification gives the block 3% per rail, and the block is
+       one level.
+     - Sign-off's ir check with the chip's TopMetal2 crossings as sources.
+     - open
+   * - R14
+     - Sign-off's utilisation_pct counts the SRAMs and reads about 65% where
+       the plan's 44% excludes them.
+     - minor
+     - Documents give both figures, and the project's own script measures the
+       44%.
+     - The floorplan check script reports the project's utilization, and
+       sign-off reports utilisation_pct.
+     - open

@@ -1,0 +1,633 @@
+================================
+Sado-GMP interface specification
+================================
+
+``sado_gmp`` takes client words of up to eight channels on a 128-bit bus, maps
+them with GMP into the transmit OPU2 payload stream of the ODU2 framer, and
+demaps the receive stream back onto a second client bus, paced by clock
+recovery. A register ring on its own clock sets the slot map and reads the
+status, and a 144-bit FEC bus passes through the block in two register stages.
+The client, line and pass-through ports are on ``clk`` and the ring ports on
+``ring_clk``, each sampled and driven at the rising edge. GMP follows ITU-T
+Recommendation G.709, Interfaces for the optical transport network, Annex D
+(Generic mapping procedure principles).
+
+In this document c is a channel tag, s a slot (0 to 7), n the number of slots
+of a channel, and Pserver = 15,232. ``CHANNELS`` (6 to 8, default 8) is the
+number of channel contexts. Byte k of every 128-bit word is bits 8k+7 to 8k,
+and byte 0 is first in time.
+
+
+Ports
+=====
+
+The budget is the external delay at the port, taken from the mean clock
+arrival at the port registers. Every input is driven by ``sg13g2_buf_4``.
+Outputs drive 10 fF on the line ports, 50 fF on ``pass_out`` and 20 fF on the
+others. In ``shift`` every port has an 18 ns budget on the tester's 40 ns
+clocks.
+
+==========================  ===  =====  ============  ============  ==========
+Port                        Dir  Width  Clock         Edge          Budget
+==========================  ===  =====  ============  ============  ==========
+**Client input**
+``client_in_valid``         in   1      ``clk``       north, west   2.9 ns
+``client_in_chan``          in   3      ``clk``       north, west   2.9 ns
+``client_in_data``          in   128    ``clk``       north, west   2.9 ns
+``client_in_ready``         out  8      ``clk``       north, west   2.9 ns
+**Client output**
+``client_out_valid``        out  1      ``clk``       north, east   2.9 ns
+``client_out_chan``         out  3      ``clk``       north, east   2.9 ns
+``client_out_data``         out  128    ``clk``       north, east   2.9 ns
+``client_out_ready``        in   1      ``clk``       north, east   2.9 ns
+**Line transmit**
+``line_tx_valid``           in   1      ``clk``       south, west   2.6 ns
+``line_tx_frame``           in   1      ``clk``       south, west   2.6 ns
+``line_tx_mframe``          in   1      ``clk``       south, west   2.6 ns
+``line_tx_data``            out  128    ``clk``       south, west   2.6 ns
+``line_tx_oh``              out  48     ``clk``       south, west   2.6 ns
+**Line receive**
+``line_rx_valid``           in   1      ``clk``       south, east   2.6 ns
+``line_rx_frame``           in   1      ``clk``       south, east   2.6 ns
+``line_rx_mframe``          in   1      ``clk``       south, east   2.6 ns
+``line_rx_data``            in   128    ``clk``       south, east   2.6 ns
+``line_rx_oh``              in   48     ``clk``       south, east   2.6 ns
+**Pass-through**
+``pass_in``                 in   144    ``clk``       west          3.6 ns
+``pass_out``                out  144    ``clk``       east          3.6 ns
+**Ring**
+``ring_in_valid``           in   1      ``ring_clk``  west          18 ns
+``ring_in_data``            in   16     ``ring_clk``  west          18 ns
+``ring_out_valid``          out  1      ``ring_clk``  west          18 ns
+``ring_out_data``           out  16     ``ring_clk``  west          18 ns
+**Clocks and resets**
+``clk``                     in   1      clock         west
+``ring_clk``                in   1      clock         west
+``rst_n``                   in   1      async         west
+``ring_rst_n``              in   1      async         west
+**Scan**
+``scan_en``                 in   1      both          west          18 ns
+``test_mode``               in   1      none          west          constant
+``scan_in``                 in   8      see below     west          18 ns
+``scan_out``                out  8      see below     west          18 ns
+==========================  ===  =====  ============  ============  ==========
+
+"North, west" is the west half of the north edge's span over the middle of the
+outline, and so on. Bit 7 of ``scan_in`` and ``scan_out`` belongs to the chain
+on ``ring_clk`` and bits 6 to 0 to the chains on ``clk``. ``test_mode`` is 0 in
+``func`` and 1 in ``shift``. ``scan_en`` is 0 in ``func`` and 1 while shifting.
+
+==================  =====
+Interface           Ports
+==================  =====
+Client input        140
+Client output       133
+Line transmit       179
+Line receive        179
+Pass-through        288
+Ring                34
+Clocks and resets   4
+Scan                18
+Total               975
+==================  =====
+
+Both revisions have these 975 ports. ``pass_out`` is ``pass_in`` delayed by
+exactly two ``clk`` cycles, in every state of the block, reset included.
+
+
+Line format
+===========
+
+Both line streams carry the OPU2 payload area in words of 16 bytes. A word
+counts only when its ``valid`` is 1, and words with ``valid`` at 0 carry
+nothing. A frame is 952 valid words, and a multiframe of 8 frames (7616 valid
+words) is one GMP period. ``*_frame`` is 1 with ``valid`` on the first word of
+each frame, and ``*_mframe`` is 1 with ``valid`` and ``*_frame`` on the first
+word of frame 0. The frame index f (0 to 7) counts frame strobes from the
+``mframe`` strobe. The block assumes this format and does not check it. After a
+core reset, no window close or multiframe boundary occurs before the first
+``mframe`` strobe.
+
+The multiframe boundary is the ``mframe`` word itself, which is the first word
+of the new period. The window close is the first word of frame 7 (the word with
+the frame strobe and f = 7).
+
+Slots and GMP words
+-------------------
+
+Byte k of a line word belongs to slot k mod 8. The slot map gives each slot to
+a channel or leaves it unallocated. A channel with n slots ranks them
+r = 0 to n−1 by increasing slot index.
+
+The valid words of a period are numbered t = 0 to 7615 from the ``mframe``
+word. Word t carries GMP word j = 2t+1 of every channel in half 0 (bytes 0 to
+7) and GMP word j = 2t+2 in half 1 (bytes 8 to 15). A GMP word of a channel is
+the bytes at positions s + 8h of half h for every slot s of the channel. GMP
+word j is data when (j·Cm) mod Pserver < Cm, where Cm is the channel's current
+value, and stuff otherwise. With Cm = Pserver every GMP word is data, and with
+Cm = 0 none is.
+
+Client bytes
+------------
+
+The bytes of a channel's client stream are numbered i = 0, 1, 2 and so on from
+the channel's start, and byte b of the channel's k-th client word is stream
+byte 16k + b. Stream byte i is carried by the slot of rank i mod n. Each data
+GMP word takes the next byte of every slot of the channel, so it carries n
+consecutive stream bytes, the lowest rank's first. For example, a channel on
+slots 2 and 5 at Cm = Pserver sends stream bytes 0 and 1 in bytes 2 and 5 of
+word 0, bytes 2 and 3 in bytes 10 and 13 of word 0, and bytes 4 and 5 in bytes
+2 and 5 of word 1.
+
+Stuff bytes, bytes of unallocated slots and data positions that the mapper
+store cannot fill are sent as 0x00.
+
+Transmit timing
+---------------
+
+A transmit request is a cycle with ``line_tx_valid`` at 1, qualified by
+``line_tx_frame`` and ``line_tx_mframe``. For a request sampled at rising edge
+m, ``line_tx_data`` and ``line_tx_oh`` are driven from edge m+8 until edge m+9.
+The latency is exactly 8 cycles in every case. The output that follows a cycle
+with ``line_tx_valid`` at 0 has no set value and is ignored by the framer.
+
+Receive words are taken at the rising edge where ``line_rx_valid`` is 1. There
+is no backpressure on either line stream.
+
+
+Justification overhead
+======================
+
+The overhead sideband carries six JC bytes:
+
+========  ========
+Byte      Bits
+========  ========
+JC1       47:40
+JC2       39:32
+JC3       31:24
+JC4       23:16
+JC5       15:8
+JC6       7:0
+========  ========
+
+On transmit, ``line_tx_oh`` is nonzero only on the output word for a request
+with ``line_tx_frame`` at 1 (frame f), and it then carries the JC of slot f. On
+every other word it is 0. The JC of slot f is all zero unless slot f is the
+highest slot of a channel c in the transmit next-period map (see Slot map).
+Then JC1 to JC3 carry channel c's sent Cm:
+
+* JC1 is Cm[13:6].
+* JC2 is {Cm[5:0], II, DI}, with II and DI at 0.
+* JC3 is the CRC-8 of JC1 followed by JC2, with generator x^8 + x^3 + x^2 + 1,
+  initial value 0, most significant bit first and no final inversion.
+* JC4 to JC6 are 0 in the base revision.
+
+=======  =====  =====  =====
+Cm       JC1    JC2    JC3
+=======  =====  =====  =====
+15,232   0xEE   0x00   0xCA
+15,231   0xED   0xFC   0xE1
+7,616    0x77   0x00   0x65
+1        0x00   0x04   0x34
+=======  =====  =====  =====
+
+On receive, ``line_rx_oh`` is read only on a word with ``line_rx_frame`` at 1,
+as the JC of slot f. For a frame whose slot is the highest slot of channel c in
+the receive next-period map, JC1 to JC3 are checked. If the CRC-8 matches, the
+received Cm {JC1, JC2[7:2]}, clamped to Pserver, becomes channel c's next Cm.
+II and DI are ignored. If the CRC-8 fails, the JC are discarded, the next Cm
+keeps its value, and ``JC_ERRORS[c]`` counts. The JC of every other frame are
+not read, because an all-zero JC1 to JC3 passes CRC-8. JC4 to JC6 are not
+checked in the base revision.
+
+
+Cm
+==
+
+The Cm carried in the JC of period P is the Cm that the data of period P+1
+use, in both directions. On receive, the next Cm of every channel becomes its
+current Cm at each receive multiframe boundary. On transmit, at each boundary
+the current Cm takes the sent Cm and the sent Cm takes the value computed at
+the last window close. The data of a period use the current Cm, and its JC
+carry the sent Cm. ``TX_CM[c]`` and ``RX_CM[c]`` read the current Cm of each
+direction.
+
+The transmit Cm is computed by a sigma-delta per channel. Its count window runs
+from one transmit window close to the next, and B is the number of client
+bytes accepted for the channel in the window (16 for each accepted word). At
+each window close, for a channel with n slots in the next-period map:
+
+#. e = F − 256·n, where F is the mapper store fill of the channel in bytes
+   (the entries held in the region of its lowest slot, times 16·n).
+#. R = R + B + (e >>> G), where >>> is an arithmetic right shift and G is
+   ``GAINS.fill_shift``.
+#. R is clamped to the range 0 to 2·Pserver·n.
+#. Cm = min(Pserver, floor(R/n)), and then R = R − Cm·n.
+
+A channel starts when its slot set changes in a taken map. At the window close
+where the map is taken its Cm is 0. At the next close its Cm is
+``NOMINAL_CM[c]``, R is 0 and B is discarded, and from the close after that
+the rule above applies. A channel with no slots has Cm = 0 and R = 0. A value
+of ``NOMINAL_CM[c]`` above Pserver is used as Pserver.
+
+
+Client buses
+============
+
+Input
+-----
+
+The source presents a word with ``client_in_valid`` at 1, its channel tag on
+``client_in_chan`` and 16 bytes on ``client_in_data``. The word is accepted at
+the rising edge where ``client_in_valid`` is 1 and bit ``client_in_chan`` of
+``client_in_ready`` is 1. A word that is not accepted is not stored, and the
+source may hold it or present a word of another channel in the next cycle.
+
+``client_in_ready`` has one bit for each tag and is driven from a register, so
+it never depends on the inputs of the same cycle. Bit c is 0 in these cases:
+
+* c is ``CHANNELS`` or more.
+* Channel c has no slot in the transmit effective map.
+* Channel c is restarting after a slot map change.
+* The mapper store regions of channel c are near full.
+* The core is in reset, and in the first cycle after it leaves reset.
+
+The block never accepts a word that it cannot store.
+
+Output
+------
+
+The block presents a word with ``client_out_valid`` at 1, its tag on
+``client_out_chan`` and 16 bytes on ``client_out_data``, all driven from
+registers. The word is transferred at the rising edge where both
+``client_out_valid`` and ``client_out_ready`` are 1. Until then the valid,
+tag and data hold. ``client_out_ready`` may change in any cycle, whatever the
+valid. The block can send one word in every cycle, and the tag is always less
+than ``CHANNELS``. Byte b of the k-th word of a channel since its start is
+stream byte 16k + b of that channel.
+
+The output words of a channel are paced by its NCO in clock recovery, and each
+NCO overflow asks for one word. A request that cannot be sent at once, because
+the output is holding a word or another channel has its turn, stays pending.
+A channel holds up to three pending requests. Channels with pending requests
+are served in an order that the block chooses, at one word a cycle. Clock
+recovery keeps each channel's demap fill near 256 bytes per slot. With
+``client_out_ready`` held at 1 in sustained operation, no event counter moves
+once the Cm and clock recovery loops have settled.
+
+
+Store events
+============
+
+Each elastic store region holds 32 entries of 16 bytes for one slot. The
+writer stops at 31 entries and the reader at 0, so a write and a read never
+meet on one entry. When a region cannot serve, the block acts as follows and
+counts the event in a register of the channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Event
+     - Outcome
+     - Counter
+   * - Mapper region empty
+     - A data position of the channel whose slot has no byte is sent as 0x00,
+       and the slot does not advance. The far end takes the byte as data.
+     - ``MAP_EMPTY[c]``, at most one count a cycle
+   * - Demap region full
+     - If any slot of the channel cannot take the word's bytes, all of the
+       word's bytes of the channel are dropped, so its slots stay aligned.
+     - ``DEMAP_FULL[c]``, one count a word
+   * - Demap region empty
+     - An NCO request for which the channel holds fewer than 16 bytes is
+       skipped. An overflow that finds three requests pending is dropped.
+     - ``DEMAP_EMPTY[c]``, one count a request
+   * - JC CRC-8 failure
+     - The received JC are discarded and the next Cm is kept.
+     - ``JC_ERRORS[c]``
+
+
+Slot map
+========
+
+``SLOT_MAP0`` and ``SLOT_MAP1`` hold the written map, four bits for each slot
+(bit 3 enable, bits 2 to 0 channel). A slot whose channel is ``CHANNELS`` or
+more is treated as disabled. Both directions use the written map, and each
+applies it on its own strobes. Each direction keeps an effective map, which
+the data of the current period use, and a next-period map, which the JC and
+the Cm use. Both are empty after a core reset.
+
+At a window close, if the next-period map equals the effective map and the
+written map differs from it, the written map is taken. At the next multiframe
+boundary the next-period map becomes the taken map, and at the boundary after
+that the effective map follows. A channel is changed when its slot set in the
+taken map differs from its set in the effective map.
+
+In the transmit direction a change proceeds as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Point
+     - Time
+     - Effect
+   * - Write
+     - ring write performed
+     - The written map changes and nothing else does.
+   * - W0
+     - first window close after the write with no change in progress
+     - The map is taken. ``MAP_STATUS[0]`` becomes 1. The changed channels'
+       computed Cm is 0.
+   * - B1
+     - next boundary, 952 valid words later
+     - The next-period map is the new map. The JC describe the new map, and a
+       changed channel's JC carry Cm = 0. The data still follow the old map.
+   * - W1
+     - next window close
+     - The changed channels' Cm is ``NOMINAL_CM[c]``.
+   * - B2
+     - next boundary
+     - The effective map is the new map, and the changed channels restart. A
+       new channel's period is all stuff because its current Cm is 0, and its
+       client input starts accepting. ``MAP_STATUS[0]`` becomes 0.
+   * - B3
+     - next boundary
+     - The changed channels send data at ``NOMINAL_CM[c]``.
+
+From the write to B2 is at most 16,184 valid words (one multiframe to W0 and
+8568 words from W0 to B2). A write during the close's own cycle is taken at the
+next close. A write while a change is in progress stays in the registers and
+is taken at the first window close after B2.
+
+At its restart, a changed channel's mapper store content, residues and
+decision state are discarded, and its stream starts again at byte 0 with the
+first word accepted after the restart. The receive direction takes the map by
+the same rule at its own window closes. At its B2 a changed channel's demap
+store content, residues, decision state, egress phase and clock recovery state
+are discarded. Words of the channel that left the demap store before the
+restart may still be delivered, and the words after them carry the restarted
+stream from byte 0. Unchanged channels lose, repeat or reorder no byte and
+count no event. A change is not hitless for the channels that it touches.
+
+The data of a changed channel arrive intact only if both ends take the change
+at the window close of the same period. In a loopback, the ring write must
+therefore not fall between the transmit and the receive window close.
+
+The two map registers are taken as they stand at the close. A change that
+touches both can be taken between the two writes. The map with the first write
+alone then takes effect first, the complete map is taken at the first window
+close after its B2, and channels that differ at each step restart at each
+step.
+
+
+Ring
+====
+
+Requests and responses
+----------------------
+
+Ring words are 16 bits on ``ring_clk``. A request is two consecutive cycles
+with ``ring_in_valid`` at 1, a header and then a data word:
+
+=======  =======================================================
+Bits     Header
+=======  =======================================================
+15       write (1) or read (0)
+14:8     0
+7:0      address
+=======  =======================================================
+
+The data word carries the write data and is ignored for a read. A header that
+is not followed at once by a data word is dropped and gets no response.
+
+A response is two consecutive cycles with ``ring_out_valid`` at 1, a header and
+then a data word:
+
+=======  =======================================================
+Bits     Header
+=======  =======================================================
+15       write (1) or read (0), as in the request
+14:13    status
+12:8     0
+7:0      address, as in the request
+=======  =======================================================
+
+The data word is the read data for a read and the request's data for a write,
+and it is 0 when the status is not 0.
+
+======  ========================  =========================================
+Status  Meaning                   Access
+======  ========================  =========================================
+0       done                      performed
+1       core in reset             not performed
+2       no such register          not performed (also a write to a
+                                  read-only register)
+======  ========================  =========================================
+
+One request is outstanding at a time, and the master sends a new request only
+after the last word of the response. The response starts within 16
+``ring_clk`` cycles of the request's data word. A request sent earlier is a
+master error. If its data word arrives after the outstanding request's data
+word and before that request's response begins, it is ignored and gets no
+response. If it arrives while the response is being sent, it is performed
+after the response.
+
+Access
+------
+
+A request crosses to ``clk`` by a four-phase handshake and is performed in one
+``clk`` cycle. A write takes effect at the end of that cycle, so logic that
+samples the register in the same cycle sees the old value. A read returns the
+value held at the start of that cycle. No request is performed twice.
+
+
+Registers
+=========
+
+Registers are 16 bits, on ``clk``, and reset by ``rst_n`` only. Bits that the
+table does not list read 0 and ignore writes. Addresses of channels
+``CHANNELS`` and above, and addresses not listed, answer status 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``REVISION``
+     - RO
+     - 0x0001
+     - Revision code, 0x0001 in the base revision and 0x0002 in the ΣCnD
+       revision.
+   * - 0x01
+     - ``SLOT_MAP0``
+     - RW
+     - 0x0000
+     - Slots 0 to 3. Slot s is at bits 4s+3 to 4s, with bit 4s+3 enable and
+       bits 4s+2 to 4s the channel.
+   * - 0x02
+     - ``SLOT_MAP1``
+     - RW
+     - 0x0000
+     - Slots 4 to 7, slot s at bits 4(s−4)+3 to 4(s−4), as above.
+   * - 0x03
+     - ``MAP_STATUS``
+     - RO
+     - 0x0000
+     - [0] transmit change in progress, [1] receive change in progress, each
+       from the take at W0 to the boundary B2 of its direction.
+   * - 0x04
+     - ``GAINS``
+     - RW
+     - 0x0354
+     - [3:0] ``fill_shift`` of the Cm generator, [7:4] ``kp_shift`` and
+       [11:8] ``ki_shift`` of clock recovery.
+   * - 0x08 + c
+     - ``NOMINAL_CM[c]``
+     - RW
+     - 0x3B80
+     - [13:0] the Cm with which channel c starts (Pserver after reset).
+   * - 0x10 + c
+     - ``TX_CM[c]``
+     - RO
+     - 0x0000
+     - [13:0] current transmit Cm of channel c.
+   * - 0x18 + c
+     - ``RX_CM[c]``
+     - RO
+     - 0x0000
+     - [13:0] current receive Cm of channel c.
+   * - 0x20 + c
+     - ``JC_ERRORS[c]``
+     - counter
+     - 0x0000
+     - JC blocks of channel c that failed CRC-8.
+   * - 0x28 + c
+     - ``MAP_EMPTY[c]``
+     - counter
+     - 0x0000
+     - Cycles in which a data position of channel c was sent as zero.
+   * - 0x30 + c
+     - ``DEMAP_FULL[c]``
+     - counter
+     - 0x0000
+     - Receive words whose bytes of channel c were dropped.
+   * - 0x38 + c
+     - ``DEMAP_EMPTY[c]``
+     - counter
+     - 0x0000
+     - NCO requests of channel c that were skipped or dropped.
+
+A counter is 16 bits and saturates at 0xFFFF. A write of any value clears it.
+The reset values of ``kp_shift`` and ``ki_shift`` (5 and 3 in the value above)
+are set by the register file's parameter ``GAINS_RESET``, with the clock
+recovery's loop design.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring side of the
+ring slave. Each is asserted asynchronously and released through two
+flip-flops on its own clock, so the logic leaves reset two or three edges of
+its clock after its pin rises. With ``test_mode`` at 1 each reset acts straight
+from its pin. The two resets may be asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Behaviour
+   * - ``rst_n``
+     - ``client_in_ready`` and ``client_out_valid`` are 0 and no client word is
+       accepted. ``line_tx_data`` and ``line_tx_oh`` are 0, including the
+       words for requests sampled during the reset, and receive words are
+       ignored. Registers take their reset values, the maps are empty, every
+       Cm is 0 and the store contents are lost. After the reset every transmit
+       word is 0 until a written map is taken.
+   * - ``rst_n``, seen by the ring
+     - The ring side sees the core reset at once, and its end within 4
+       ``ring_clk`` cycles of the rise of ``rst_n``. While it sees the reset, a
+       new request is answered at once with status 1, and an outstanding
+       request is withdrawn and answered with status 1. A response whose
+       header has been sent is completed unchanged. No request is replayed
+       after the reset ends.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` is 0, a partial request is dropped and nothing is
+       sent. A request that had crossed to the core may have been performed
+       once, and it gets no response. The register file keeps its contents,
+       and the core goes on. A header that arrives before the ring side leaves
+       reset is ignored.
+   * - either
+     - The pass-through passes data in every state, with or without a reset.
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Ring write to a counter in the cycle of an event of that counter
+     - The write clears the counter and the event counts after the clear, so
+       the counter reads 1.
+   * - Ring read of a counter in the cycle of an event
+     - The read returns the value before the event.
+   * - Ring write to ``TX_CM``, ``RX_CM``, ``MAP_STATUS`` or ``REVISION``
+     - Status 2. The register is read-only and the hardware keeps updating it.
+   * - Ring write to ``SLOT_MAP0`` or ``SLOT_MAP1`` in the cycle of a window
+       close
+     - The close sees the old value, and the map is taken at the next window
+       close.
+   * - Ring write to ``GAINS`` or ``NOMINAL_CM`` in the cycle of a window close
+     - The close uses the old value.
+   * - Client write and prefetch read at a region's boundary
+     - The one-entry gap holds. The writer stops at 31 entries and the reader
+       at 0, so they never meet on one entry.
+   * - Slot map change against live traffic
+     - The sequence under Slot map. Unchanged channels are unaffected. Changed
+       channels restart and lose their stored data.
+   * - Core reset against ring requests
+     - Status 1. An outstanding request is withdrawn with status 1 and is not
+       replayed.
+   * - Ring reset against a partial request
+     - The request is dropped, nothing is sent and the registers keep their
+       contents.
+   * - A transfer on the client or line ports during reset
+     - Not accepted.
+   * - Ring request while another is outstanding
+     - Ignored, with no response.
+   * - NCO request while the output is holding a word
+     - Pending, up to three per channel. A fourth is dropped and counted in
+       ``DEMAP_EMPTY[c]``.
+   * - Pending requests of several channels
+     - The order is free, one word a cycle.
+   * - Demap region full
+     - The word's bytes of the channel are dropped and counted.
+   * - Mapper region empty
+     - Zeros are sent and counted.
+   * - Egress region empty
+     - The request is skipped and counted.
+
+
+Throughput
+==========
+
+The throughput figure P is 100 times the client data bytes carried in the line
+words, over 16 times the number of valid line words, in the worse of the two
+directions. Stuff bytes do not count. It is counted over whole multiframes
+after the Cm and clock recovery loops have settled, and the run that measures
+it states its settling rule. In that run every channel context is in use, all
+eight slots are allocated, and the clients offer the full payload rate. P must
+be 100, which needs Cm = Pserver on every channel.

@@ -1,0 +1,495 @@
+===================
+Sado-GMP block plan
+===================
+
+``sado_gmp`` maps up to eight client channels into the eight 1.25G tributary
+slots of one OPU2 payload stream with the generic mapping procedure (GMP), and
+demaps them again with ODUflex clock recovery. It is one flat block on IHP
+SG13G2 with eight two-port SRAMs, clocked at 137.5 MHz. What is seen at the
+ports and registers is specified in the interface specification.
+
+The generic mapping procedure follows ITU-T Recommendation G.709, Interfaces
+for the optical transport network, Annex D (Generic mapping procedure
+principles).
+
+
+Units
+=====
+
+The top module ``sado_gmp`` holds one instance of each unit. Placement scripts
+find the units by these instance names, so they must be kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 45 25
+
+   * - Instance
+     - Module
+     - Function
+     - Region
+   * - ``u_ingress``
+     - ``gmp_ingress``
+     - Accepts client words, deals each channel's bytes to its slots and
+       writes whole entries at the per-slot write pointers of the mapper store.
+     - input registers at the north pins, dealing logic, residues and write
+       queue in the west gap
+   * - ``u_cm_gen``
+     - ``gmp_cm_gen``
+     - Per channel sigma-delta of accepted client bytes and store fill error
+       against the server rate, giving Cm for each GMP period.
+     - middle
+   * - ``u_distributor``
+     - ``gmp_distributor``
+     - Two GMP decisions of every channel per line word, the packer, the
+       staging entries and the JC insertion. Holds the transmit map control
+       ``u_tx_map``.
+     - middle, with its prefetcher ``u_prefetch`` in the west gap
+   * - ``u_map_store``
+     - ``gmp_store``
+     - Mapper elastic store, 256 entries of 128 bits.
+     - SRAMs M0 to M3 on the west edge
+   * - ``u_extractor``
+     - ``gmp_extractor``
+     - JC check, the same decisions with the received Cm, and the compactor.
+       Holds the receive map control ``u_rx_map``.
+     - middle, with ``u_compactor`` (residues and demap write queue) in the
+       east gap
+   * - ``u_demap_store``
+     - ``gmp_store``
+     - Demap elastic store, 256 entries of 128 bits.
+     - SRAMs D0 to D3 on the east edge
+   * - ``u_egress``
+     - ``gmp_egress``
+     - Gathers 16 client bytes for a channel that holds an NCO read and sends
+       them on the client output bus.
+     - staging in the east gap, output registers at the north pins
+   * - ``u_dpll``
+     - ``gmp_dpll``
+     - One time-multiplexed phase detector and PI filter with a per-channel NCO
+       whose overflow is one egress read.
+     - middle
+   * - ``u_regs``
+     - ``gmp_regfile``
+     - Register file on ``clk``.
+     - middle
+   * - ``u_ring``
+     - ``gmp_ring_slave``
+     - Ring decoder on ``ring_clk`` and its handshake crossing to the register
+       file.
+     - west gap, beside its pins
+   * - ``u_pass``
+     - ``gmp_pass``
+     - Two register stages (``stage1_q``, ``stage2_q``) on the 144-bit FEC
+       bus, with no reset and no logic.
+     - on the FEC corridor at one third and two thirds of the width
+   * - ``u_core_reset``, ``u_ring_reset``
+     - ``gmp_reset_sync``
+     - Reset synchronizers on ``clk`` and ``ring_clk``.
+     - west gap
+
+``gmp_decision`` is the shared decision datapath, with one instance per channel
+in each direction. ``gmp_map_control`` keeps the effective, next and taken slot
+maps of one direction. The wrappers ``gmp_store``, ``gmp_clock_gate``,
+``gmp_sync`` and ``gmp_reset_sync`` hold every SRAM, clock gate and
+synchronizer, and no other module instantiates a kit cell.
+
+The parameter ``CHANNELS`` sets the number of channel contexts. It is 8 by
+default and 6 to 8 are accepted with line throughput unchanged. Every
+per-channel context (decision state, Cm generator, NCO and filter state,
+ingress and egress sequencing) scales with it, so it is the main size lever.
+Per-slot structures stay at eight, and the ports keep their width for eight
+channels.
+
+Every input port is registered at the boundary before any logic, and every
+output port is driven from a flip-flop.
+
+
+Line format and GMP arithmetic
+==============================
+
+The OPU2 payload area of a frame is 4 rows of 3808 columns, which is 15,232
+bytes or 952 words of 16 bytes. The stream carries the columns in order, so
+the slots are interleaved by byte and byte k of every word belongs to slot
+k mod 8. Each word holds two bytes of every slot, and each slot carries 15,232
+bytes in the 8-frame multiframe, which is the GMP period.
+
+A channel owns n slots (1 to 8). Its GMP word is one byte of each of its slots
+in one group of eight columns, so the server size Pserver is 15,232 GMP words a
+period for every channel and Cm fits in 14 bits. Every line word holds exactly
+two GMP words of every channel, one in each half. GMP word j carries data when
+(j·Cm) mod Pserver < Cm. The client byte stream of a channel is dealt to its
+slots in turn, and a data GMP word takes the next byte of each slot.
+
+The justification overhead of slot s travels in frame s of the multiframe on
+the overhead sideband. A channel sends its next period's Cm in the frame of its
+highest slot only, because an all-zero JC1 to JC3 passes CRC-8. The bit-level
+format is given in the interface specification.
+
+
+Decision loop and data path
+===========================
+
+The decision loop sets the clock. Every channel has two GMP words in every line
+word, so every channel context is updated on every valid cycle. The state of
+``gmp_decision`` is split into recurrences that each close in one cycle. The
+accumulator a = (j·Cm) mod Pserver advances two steps a cycle using
+c2 = (2·Cm) mod Pserver, which is held with Cm. The two data flags give each
+slot of the channel a count of 0, 1 or 2 bytes, and each slot's read pointer
+adds its count in the same cycle. The accumulator is cleared on the multiframe
+word before that word's decisions and on a channel restart. The per-byte
+selects of the packer are pipelined after the loop and are never in it.
+
+The packer and the compactor are 32-to-16 byte crossbars and are wire-bound.
+Each output byte of the packer selects one of the 32 bytes of its slot's
+staging window, which is two consecutive store entries. Each slot keeps three
+staging entries. A slot uses at most two bytes a word, so an entry lasts at
+least eight words, and the prefetcher can serve the slots in turn with one
+store read a cycle while all eight slots run at full rate. No SRAM access lies
+in the loop. The crossbar inputs are registered beside the crossbars, and the
+corner pairs feed them over registered buses.
+
+The compactor appends each slot's 0 to 2 data bytes to its residue register and
+queues one whole entry when 16 bytes are complete. The slots of a channel
+complete entries in the same cycle, so each residue holds two entries while the
+single write port drains bursts of up to eight entries. The ingress writer
+works the same way in the other direction.
+
+The transmit pipeline has a fixed depth from the line request to the output
+word, given in the interface specification, so the framer takes the word
+without a valid strobe.
+
+The Cm generator computes each channel's Cm at the window close (the start of
+frame 7) from the client bytes accepted since the previous close and the
+mapper store fill, so the result is ready well before the JC frame of the
+highest slot. Its rule and the timing of a slot map change are given in the
+interface specification.
+
+Clock recovery uses one phase detector and PI filter, shared in time by the
+channels in round robin. Each channel has its own NCO, whose accumulator is
+added every cycle and whose overflow is one 16-byte egress read. The phase
+detector takes a feed-forward term from Cm·n and the error between the demap
+fill and half of the channel's regions. The gains are right shifts set in the
+``GAINS`` register.
+
+
+Memories
+========
+
+Each elastic store is four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros side by
+side. Macro k (instance ``u_lane``\ k) holds bytes 4k to 4k+3, and the four
+share one entry address {slot[2:0], index[4:0]}. Port A writes and port B
+reads. ``A_DLY`` and ``B_DLY`` are tied high, the BIST pins are tied off and
+the byte masks are all ones on write. The SRAMs are not scanned.
+
+``gmp_store`` registers its inputs in a register placed at the macro pins, and
+registers the read data at once. A write request in cycle t is in the array at
+the edge that ends cycle t+1. A read request in cycle t gives its data in cycle
+t+3, held until the next read returns.
+
+Each slot owns a region of 32 entries used as a ring, with a 6-bit write
+pointer W and a 6-bit read pointer R (5 index bits and a wrap bit). The fill is
+W − R. The writer writes only while the fill is at most 30, so the fill never
+passes 31 and one entry always separates writer and reader. The reader reads
+only while the fill is at least 1. A read and a write of one entry therefore
+never meet at the macro, which has no conflict handling, and an assertion in
+``gmp_store`` checks it.
+
+The mapper store is written by ``u_ingress`` and read by the prefetcher in
+``u_distributor``. ``client_in_ready`` for a channel is 1 only while the
+channel has slots in the effective map, is not restarting, every slot of it has
+a fill of at most 24 entries, and its residue holds at most one complete entry.
+The margin covers the registered ready and the input register, so no accepted
+word can overflow a region.
+
+The demap store is written by ``u_extractor`` and read by the prefetcher in
+``u_egress``. If any slot of a channel cannot take a word's bytes (its fill
+would pass 30 with the residue's two entries counted), all of that word's bytes
+of the channel are dropped, so that its slots stay aligned, and the event is
+counted once.
+
+SRAM timing
+-----------
+
+At the slow corner the macro's clock-to-output is 5.3 to 5.6 ns. With the 5%
+late derate, about 1.1 ns of the 7.05 ns cycle remains for clock skew, wire and
+the setup of the read register. No RTL change can widen this margin. Each
+SRAM clock pin is therefore balanced within 0.3 ns of its read registers and is
+never clocked later than them.
+
+At realistic slews the macro's input hold is 0.92 to 1.04 ns at the slow corner
+and 0.37 to 0.40 ns at the fast corner, so each SRAM input needs about 0.72 ns
+of added delay at slow and 0.30 ns at fast. Hold is repaired at both corners.
+The pair channels keep room for two delay cells on each of the 430 driven SRAM
+inputs.
+
+
+Clocks, resets and modes
+========================
+
+=============  ========================================  ================
+Clock          ``func``                                  ``shift``
+=============  ========================================  ================
+``clk``        137.5 MHz (7.272 ns)                      25 MHz (40 ns)
+``ring_clk``   25 MHz (40 ns), asynchronous to ``clk``   25 MHz (40 ns)
+=============  ========================================  ================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on every clock in
+every mode, with 5% OCV derates early and late. Every core flip-flop is
+clocked on the rising edge of ``clk``, and the ring side of the ring slave on
+the rising edge of ``ring_clk``. The only crossing is the ring handshake. Its
+request bundle is held stable while the request is up, and the crossing is
+bounded by ``set_max_delay`` of one ``clk`` period.
+
+``rst_n`` resets the ``clk`` domain through ``u_core_reset`` and ``ring_rst_n``
+the ``ring_clk`` domain through ``u_ring_reset``. Each reset is asserted
+asynchronously and released through two flip-flops on its own clock. The
+pass-through has no reset.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 by case analysis. Mode
+``shift`` holds ``test_mode`` at 1 by case analysis. ``scan_en`` is driven to 1
+by the tester but is timed as an input with its 18 ns budget and has a buffer
+tree, because sign-off refuses an enable that keeps one value in every mode,
+and the fall of ``scan_en`` before capture must be timed. The tester drives
+both clocks at 25 MHz in ``shift``.
+
+Scan
+----
+
+Every flip-flop becomes a scan flop in the flow, and the RTL holds no scan
+logic. ``scan_out`` is driven low in the RTL until the chains are stitched.
+There are 8 chains. Chains 0 to 6 are on ``clk`` and are balanced in length,
+and chain 7 holds the ``ring_clk`` flops. No chain mixes clocks, so no lockup
+latch is needed. The chains are stitched by location after the first global
+placement.
+
+Wide register banks with a load enable (staging entries, residues and the
+register file) take their clock through ``gmp_clock_gate``, which wraps
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. Registers of a few bits
+are not gated. ``test_mode`` bypasses both reset synchronizers so that the
+resets are controlled from the pins in test.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 2.5 times as wide as it is tall. Its core area is
+the SRAM area plus the standard-cell area of the base revision's synthesized
+scan netlist divided by 0.44:
+
+.. math::
+
+   A_{core} = A_{SRAM} + \frac{A_{cells}}{0.44}, \qquad
+   W = \sqrt{2.5 \, A_{core}}, \qquad H = \sqrt{A_{core} / 2.5}
+
+The macro is 702.83 um by 136.97 um, so A_SRAM is 8 × 96,267 = 770,133 um².
+The floorplan script computes the outline from the cell area of the
+synthesized scan netlist. The figures below come from the estimate of about
+29,000 cells at 20 to 30 um² each and stand only until the first synthesis.
+
+==================================  ===========  ===========  ===========
+Estimate                            20 um²/cell  25 um²/cell  30 um²/cell
+==================================  ===========  ===========  ===========
+Cell area (um²)                     580,000      725,000      870,000
+Core area (um²)                     2,088,000    2,418,000    2,747,000
+Core width × height (um)            2,285 × 914  2,459 × 983  2,621 × 1,048
+Middle width (um)                   839          1,013        1,175
+Middle density, all logic there     76%          73%          71%
+Sign-off utilisation_pct            65%          62%          60%
+==================================  ===========  ===========  ===========
+
+Utilization has two meanings, and documents give both. The project's figure is
+standard-cell area over core area less SRAM area. It is 44% by construction for
+the base revision, the ΣCnD revision lands near 48% in the same outline, and
+the project's floorplan check measures it. Sign-off's utilisation_pct counts
+cells, taps and macros over the core, so it reads about 65% for the same layout
+at the low end of the estimate.
+
+SRAM placement
+--------------
+
+The mapper store (M0 to M3) stands against the west edge and the demap store
+(D0 to D3) against the east edge, in pairs at the north and south corners. The
+macro's pins lie along its lower long edge. In each pair the upper macro is R0
+and the lower MX, so both pin edges face a shared channel between them, and
+the channel's mouth opens east or west onto the logic. The channels are open at
+both ends, are never covered by a blockage, and carry the input and read-data
+registers of their two macros and the hold delay cells.
+
+=====  ==========================  ===========  ======
+Macro  Instance                    Place        Orient
+=====  ==========================  ===========  ======
+M0     ``u_map_store/u_lane0``     north-west   R0
+M1     ``u_map_store/u_lane1``     north-west   MX
+M2     ``u_map_store/u_lane2``     south-west   R0
+M3     ``u_map_store/u_lane3``     south-west   MX
+D0     ``u_demap_store/u_lane0``   north-east   R0
+D1     ``u_demap_store/u_lane1``   north-east   MX
+D2     ``u_demap_store/u_lane2``   south-east   R0
+D3     ``u_demap_store/u_lane3``   south-east   MX
+=====  ==========================  ===========  ======
+
+Byte lanes 0 to 7 of each store are in the north pair and lanes 8 to 15 in the
+south pair. Each crossing from the far pair to the crossbars gets a register
+stage.
+
+Regions
+-------
+
+::
+
+    north        client_in pins    |    client_out pins
+   +-----------+---------------------------------------+-----------+
+   | M0  R0    | ingress input      | egress output    |    R0  D0 |
+   |  channel  | Cm generator       | clock recovery   |  channel  |
+   | M1  MX    | register file      |                  |    MX  D1 |
+   | west gap  |                    |                  |  east gap |
+   |====== stage 1 ========= FEC corridor ======== stage 2 =======|
+   | ingress,  | distributor,       | extractor,       | compactor,|
+   | prefetch, | packer, JC insert  | JC check         | egress    |
+   | ring      |                    |                  |           |
+   | M2  R0    |                    |                  |    R0  D2 |
+   |  channel  |                    |                  |  channel  |
+   | M3  MX    |                    |                  |    MX  D3 |
+   +-----------+---------------------------------------+-----------+
+    south        line_tx pins      |    line_rx pins
+    west: pass_in, ring, clocks, resets, scan        east: pass_out
+
+The logic is budgeted by region, because the middle alone cannot take it. The
+middle is the width less two SRAM columns of about 723 um each (the macro and
+its keep-out and edge clearance), which is 839 um by the outline's height at
+the low end of the estimate. If all the logic sat there, the middle would run
+at 70 to 76% before the clock tree and repair. The tree and repair add about a
+quarter to the cell area, which would take it to 87 to 98%, against about 68%
+that routes on this kit.
+
+The placement density is therefore held to about 55% in the middle and about
+60% in the two gaps between the SRAM pairs:
+
+* The middle holds the decision loops, the packer and its staging, the JC
+  logic, the Cm generator, clock recovery and the register file.
+* The west gap holds the ingress dealing logic, its residues and write queue,
+  and the mapper prefetcher.
+* The east gap holds the compactor residues, the demap write queue and the
+  egress staging.
+
+At the low end of the estimate the middle then takes about 420,000 um² of
+cells and the gaps share the other 160,000 um². With pair channels of about 40
+um, each gap is about 270 um tall and 723 um wide, so at 60% the gaps need
+about two thirds of their area. At the high end the middle takes about 680,000
+um² and the gaps, about 400 um tall, need about 56% of their area. The gaps
+are less critical than the middle, since their logic is not in the decision
+loop. The project's floorplan check reports the density of each region at
+placement.
+
+Pins
+----
+
+========  =====================================================  =====
+Edge      Ports                                                  Count
+========  =====================================================  =====
+north     client input in the middle's west half, client output  273
+          in its east half
+south     line transmit in the middle's west half, line receive  358
+          in its east half
+west      ``pass_in``, ring, clocks, resets and scan, all in     200
+          the span of the west gap between M1 and M2
+east      ``pass_out``, in the span of the east gap between D1   144
+          and D2
+========  =====================================================  =====
+
+The north and south pins lie along the middle only, so that no port wire has
+to pass a macro. At the low end of the estimate the south edge gives them 839
+um, about 2.3 um a pin.
+
+FEC corridor
+------------
+
+The FEC encoder's 144-bit bus crosses the block from west to east on ``clk``
+with exactly two register stages inside. It runs at mid-height, through the
+west gap, between the client-side logic and the packers in the middle, and
+through the east gap. ``u_pass/stage1_q`` is placed by script near one third
+of the width and ``u_pass/stage2_q`` near two thirds, so each of the three
+segments (pin to stage 1, stage 1 to stage 2, stage 2 to pin) is a third of the
+width, 760 to 870 um over the estimate. No blockage may close the corridor.
+
+Clock root
+----------
+
+The clock root is the ``clk`` pin on the west edge. The tree reaches every
+core register and the 16 SRAM clock pins, with each SRAM clock pin within
+0.3 ns of its read registers and never later. ``ring_clk`` enters beside it and
+feeds only the ring side of ``u_ring`` and ``u_ring_reset``, whose flops make
+up scan chain 7.
+
+
+Power grid
+==========
+
+Metal1 rails run under the rows, and Metal5 straps run east and west across
+the core at a pitch of 75.6 um. Over each macro, ``VDD!`` on Metal4 covers only
+the 47 um nearest the pin edge and ``VDDARRAY!`` the rest, so a strap on the
+core pitch would land on the ``VDD!`` band only about 59% of the time. A macro
+grid therefore places Metal5 straps by script inside each macro's supply pin
+bands. TopMetal1 straps run north and south and are the block's supply pins.
+TopMetal2 belongs to the chip, and signals are routed on Metal1 to Metal5
+only.
+
+The static IR drop must be no more than 3% on each rail. The block is one
+level, so the whole 3% is its own. The chip's TopMetal2 straps are taken to run
+east and west, one VDD and one VSS every 150 um, and the drop is judged with
+the sources at their crossings with the block's TopMetal1 straps.
+
+
+Timing budgets
+==============
+
+The period is 7.272 ns, and 7.05 ns remain after the 0.22 ns setup
+uncertainty. Port delays count from the mean clock arrival at the port
+registers. The inside budget is what remains of the cycle after the outside
+delay, for the path from the pin to the first register or from the last
+register to the pin.
+
+==============  ===============  ========  ===========
+Interface       Clock            Outside   Inside
+==============  ===============  ========  ===========
+Client          ``clk``          2.9 ns    4.15 ns
+Line            ``clk``          2.6 ns    4.45 ns
+Pass-through    ``clk``          3.6 ns    3.45 ns
+Ring            ``ring_clk``     18 ns     21.78 ns
+Scan            both, ``shift``  18 ns     21.78 ns
+==============  ===============  ========  ===========
+
+The pass-through's 3.45 ns covers a third of the width of wire, in and out.
+The ring and scan budgets are taken from the 40 ns period. The SRAM read path
+leaves about 1.1 ns, as derived under Memories.
+
+
+Revisions
+=========
+
+Two revisions are built in one outline:
+
+* The base revision (``REVISION`` reads 0x0001) sends JC4 to JC6 as zero and
+  does not check them.
+* The ΣCnD revision adds the residual byte count, the remainder that the Cm
+  sigma-delta keeps, per channel. It is sent in JC4 to JC6 with CRC-5, checked
+  by the extractor and fed to the phase detector of clock recovery for
+  sub-word resolution.
+
+The ΣCnD revision adds about 8% of logic, on the JC insertion path in the
+distributor and on the phase detector in the middle of the outline. Its
+outline, pins, SRAM placement and power grid are frozen to the base revision's,
+and everything else may be re-placed. Its sign-off configuration adds a frozen
+table against the base database, and the project's own check holds the SRAM
+placement and grid unchanged. Both revisions have the same 975 ports and meet
+the same targets.
+
+
+RTL freeze
+==========
+
+RTL freeze has not been declared yet. At freeze the outline joins the block's
+sign-off limits and coverage joins CI.

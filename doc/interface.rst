@@ -313,7 +313,11 @@ Slot map
 ========
 
 ``SLOT_MAP0`` and ``SLOT_MAP1`` hold the written map, four bits for each slot
-(bit 3 enable, bits 2 to 0 channel). A slot whose channel is ``CHANNELS`` or
+(bit 3 enable, bits 2 to 0 channel). A write of ``SLOT_MAP0`` is held until
+``SLOT_MAP1`` is written, and the write of ``SLOT_MAP1`` commits both halves at
+once, so a window close never takes half a map. A map change is therefore
+written as ``SLOT_MAP0`` and then ``SLOT_MAP1``, even when only one half
+changes. A slot whose channel is ``CHANNELS`` or
 more is treated as disabled. Both directions use the written map, and each
 applies it on its own strobes. Each direction keeps an effective map, which
 the data of the current period use, and a next-period map, which the JC and
@@ -471,12 +475,14 @@ table does not list read 0 and ignore writes. Addresses of channels
      - RW
      - 0x0000
      - Slots 0 to 3. Slot s is at bits 4s+3 to 4s, with bit 4s+3 enable and
-       bits 4s+2 to 4s the channel.
+       bits 4s+2 to 4s the channel. Held until ``SLOT_MAP1`` is written. A read
+       returns the value written.
    * - 0x02
      - ``SLOT_MAP1``
      - RW
      - 0x0000
-     - Slots 4 to 7, slot s at bits 4(s−4)+3 to 4(s−4), as above.
+     - Slots 4 to 7, slot s at bits 4(s−4)+3 to 4(s−4), as above. A write
+       commits both halves.
    * - 0x03
      - ``MAP_STATUS``
      - RO
@@ -586,8 +592,7 @@ Concurrent requests
      - The read returns the value before the event.
    * - Ring write to ``TX_CM``, ``RX_CM``, ``MAP_STATUS`` or ``REVISION``
      - Status 2. The register is read-only and the hardware keeps updating it.
-   * - Ring write to ``SLOT_MAP0`` or ``SLOT_MAP1`` in the cycle of a window
-       close
+   * - Ring write to ``SLOT_MAP1`` in the cycle of a window close
      - The close sees the old value, and the map is taken at the next window
        close.
    * - Ring write to ``GAINS`` or ``NOMINAL_CM`` in the cycle of a window close

@@ -492,7 +492,7 @@ table does not list read 0 and ignore writes. Addresses of channels
    * - 0x04
      - ``GAINS``
      - RW
-     - 0x0354
+     - 0x0444
      - [3:0] ``fill_shift`` of the Cm generator, [7:4] ``kp_shift`` and
        [11:8] ``ki_shift`` of clock recovery.
    * - 0x08 + c
@@ -532,9 +532,9 @@ table does not list read 0 and ignore writes. Addresses of channels
      - NCO requests of channel c that were skipped or dropped.
 
 A counter is 16 bits and saturates at 0xFFFF. A write of any value clears it.
-The reset values of ``kp_shift`` and ``ki_shift`` (5 and 3 in the value above)
-are set by the register file's parameter ``GAINS_RESET``, with the clock
-recovery's loop design.
+The reset gains (``fill_shift``, ``kp_shift`` and ``ki_shift`` all 4) give
+clock recovery a damping of about 1.4 and a time constant of about 4,500
+cycles.
 
 
 Resets

@@ -1,0 +1,284 @@
+module gmp_dpll
+  import gmp_pkg::*;
+#(
+  parameter int CHANNELS = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [CHANNELS-1:0][13:0] rx_cm_cur,
+  input  slot_map_t                 map_eff,
+  input  logic [CHANNELS-1:0]       restart_mask,
+  input  logic [CHANNELS-1:0][9:0]  demap_fill,
+  input  logic [3:0]                kp_shift,
+  input  logic [3:0]                ki_shift,
+  output logic [CHANNELS-1:0]       read_request
+);
+
+  localparam int INDEX_BITS = $clog2(CHANNELS);
+  localparam int PHASE_BITS = 24;
+  localparam int INTEGRAL_BITS = 20;
+  localparam int PROPORTIONAL_BASE = 20;
+  localparam int INTEGRAL_BASE = 12;
+
+  // cm * slots bytes a period is an increment of cm * slots * 2^14 / 119, and
+  // 140985 = (2^24 - 1) / 119; the rounding below gives that increment rounded
+  // up, exact at full rate (cm * slots = 121856 is one word a cycle)
+  localparam logic [17:0] RATE_SCALE = 18'd140985;
+
+  localparam logic signed [INTEGRAL_BITS-1:0] INTEGRAL_FLOOR = -(1 << (INTEGRAL_BITS - 1));
+  localparam logic signed [INTEGRAL_BITS-1:0] INTEGRAL_CEILING = (1 << (INTEGRAL_BITS - 1)) - 1;
+
+  logic [INDEX_BITS-1:0]     select_q;
+  logic [3:0]                size;
+  logic                      fetch_valid_q;
+  logic [INDEX_BITS-1:0]     fetch_index_q;
+  logic [13:0]               fetch_cm_q;
+  logic [3:0]                fetch_size_q;
+  logic [9:0]                fetch_fill_q;
+  logic                      detect_valid_q;
+  logic [INDEX_BITS-1:0]     detect_index_q;
+  logic [3:0]                detect_size_q;
+  logic                      detect_dry_q;
+  logic [16:0]               detect_bytes_q;
+  logic signed [10:0]        detect_error_q;
+  logic                      scale_valid_q;
+  logic [INDEX_BITS-1:0]     scale_index_q;
+  logic [3:0]                scale_size_q;
+  logic                      scale_dry_q;
+  logic [34:0]               scale_product_q;
+  logic signed [10:0]        scale_error_q;
+  logic [34:0]               rate_sum;
+  logic [PHASE_BITS:0]       forward;
+  logic signed [30:0]        proportional;
+  logic signed [31:0]        integral_term;
+  logic signed [32:0]        correction_sum;
+  logic                      filter_valid_q;
+  logic [INDEX_BITS-1:0]     filter_index_q;
+  logic [PHASE_BITS:0]       filter_forward_q;
+  logic signed [32:0]        filter_correction_q;
+  logic signed [10:0]        filter_error_q;
+  logic [3:0]                filter_size_q;
+  logic [PHASE_BITS:0]       ceiling;
+  logic signed [10:0]        start_level;
+  logic                      filter_dry_q;
+  logic signed [34:0]        total;
+  logic                      low;
+  logic                      high;
+  logic [PHASE_BITS:0]       increment;
+  logic                      integral_sign;
+  logic signed [INTEGRAL_BITS:0]   integral_sum;
+  logic signed [INTEGRAL_BITS-1:0] integral_next;
+  logic                      start;
+  logic [CHANNELS-1:0]       write_back;
+  logic [CHANNELS-1:0]       context_clk;
+  logic [CHANNELS-1:0][PHASE_BITS:0]      increment_q;
+  logic [CHANNELS-1:0][INTEGRAL_BITS-1:0] integral_q;
+  logic [CHANNELS-1:0]                    started_q;
+  logic [CHANNELS-1:0][PHASE_BITS-1:0]    phase_q;
+  logic [CHANNELS-1:0][PHASE_BITS:0]      phase_sum;
+
+  // one channel a cycle, round robin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      select_q <= (select_q == INDEX_BITS'(CHANNELS - 1)) ? '0 : select_q + 1'b1;
+    end
+  end
+
+  always_comb begin
+    size = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (map_eff[slot] == {1'b1, 3'(select_q)}) begin
+        size = size + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid_q <= 1'b0;
+      fetch_index_q <= '0;
+      fetch_cm_q <= '0;
+      fetch_size_q <= '0;
+      fetch_fill_q <= '0;
+    end else begin
+      fetch_valid_q <= !restart_mask[select_q];
+      fetch_index_q <= select_q;
+      fetch_cm_q <= rx_cm_cur[select_q];
+      fetch_size_q <= size;
+      fetch_fill_q <= demap_fill[select_q];
+    end
+  end
+
+  // phase detector: bytes a period and fill error in client words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_valid_q <= 1'b0;
+      detect_index_q <= '0;
+      detect_size_q <= '0;
+      detect_dry_q <= 1'b0;
+      detect_bytes_q <= '0;
+      detect_error_q <= '0;
+    end else begin
+      detect_valid_q <= fetch_valid_q && !restart_mask[fetch_index_q];
+      detect_index_q <= fetch_index_q;
+      detect_size_q <= fetch_size_q;
+      detect_dry_q <= (fetch_fill_q == '0);
+      detect_bytes_q <= 17'(fetch_cm_q) * 17'(fetch_size_q);
+      detect_error_q <= $signed({1'b0, fetch_fill_q}) - $signed({3'b0, fetch_size_q, 4'b0});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid_q <= 1'b0;
+      scale_index_q <= '0;
+      scale_size_q <= '0;
+      scale_dry_q <= 1'b0;
+      scale_product_q <= '0;
+      scale_error_q <= '0;
+    end else begin
+      scale_valid_q <= detect_valid_q && !restart_mask[detect_index_q];
+      scale_index_q <= detect_index_q;
+      scale_size_q <= detect_size_q;
+      scale_dry_q <= detect_dry_q;
+      scale_product_q <= 35'(detect_bytes_q) * 35'(RATE_SCALE);
+      scale_error_q <= detect_error_q;
+    end
+  end
+
+  // feed-forward rounded up, proportional and integral terms
+  assign rate_sum = scale_product_q + (scale_product_q >> 24) + 35'd1023;
+  assign forward = (PHASE_BITS + 1)'(rate_sum >> 10);
+  assign proportional = (31'(scale_error_q) <<< PROPORTIONAL_BASE) >>> kp_shift;
+  assign integral_term = (32'($signed(integral_q[scale_index_q])) <<< INTEGRAL_BASE) >>> ki_shift;
+  assign correction_sum = 33'(proportional) + 33'(integral_term);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_valid_q <= 1'b0;
+      filter_index_q <= '0;
+      filter_forward_q <= '0;
+      filter_correction_q <= '0;
+      filter_error_q <= '0;
+      filter_size_q <= '0;
+      filter_dry_q <= 1'b0;
+    end else begin
+      filter_valid_q <= scale_valid_q && !restart_mask[scale_index_q];
+      filter_index_q <= scale_index_q;
+      filter_forward_q <= forward;
+      filter_correction_q <= correction_sum;
+      filter_error_q <= scale_error_q;
+      filter_size_q <= scale_size_q;
+      filter_dry_q <= scale_dry_q;
+    end
+  end
+
+  // the nco never runs faster than the channel's slots can carry (slots / 8
+  // words a cycle), so that the channels together never ask for more than one
+  // word a cycle; a channel at full rate is only ever slowed
+  assign ceiling = {filter_size_q, 21'd0};
+  assign total = $signed({10'b0, filter_forward_q}) + 35'(filter_correction_q);
+  assign low = (total < 0);
+  assign high = (total > $signed({10'b0, ceiling}));
+
+  always_comb begin
+    if (low) begin
+      increment = '0;
+    end else if (high) begin
+      increment = ceiling;
+    end else begin
+      increment = total[PHASE_BITS:0];
+    end
+  end
+
+  // the integrator stops where it would drive the rate further into a limit
+  assign integral_sign = integral_q[filter_index_q][INTEGRAL_BITS-1];
+  assign integral_sum = $signed({integral_sign, integral_q[filter_index_q]})
+      + (INTEGRAL_BITS + 1)'(filter_error_q);
+
+  always_comb begin
+    if ((low && filter_error_q < 0 && integral_sign) || (high && filter_error_q > 0 && !integral_sign)) begin
+      integral_next = integral_q[filter_index_q];
+    end else if (integral_sum > (INTEGRAL_BITS + 1)'(INTEGRAL_CEILING)) begin
+      integral_next = INTEGRAL_CEILING;
+    end else if (integral_sum < (INTEGRAL_BITS + 1)'(INTEGRAL_FLOOR)) begin
+      integral_next = INTEGRAL_FLOOR;
+    end else begin
+      integral_next = integral_sum[INTEGRAL_BITS-1:0];
+    end
+  end
+
+  // a channel starts reading once its fill is two words a slot short of half,
+  // which the fill gains before the first read leaves, and starts again that
+  // way after it ran dry, so that the integrator does not carry the refill
+  assign start_level = -$signed({6'b0, filter_size_q, 1'b0});
+  assign start = (filter_error_q >= start_level) && (filter_forward_q != '0);
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      write_back[channel] = restart_mask[channel]
+          || (filter_valid_q && filter_index_q == INDEX_BITS'(channel));
+    end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_context
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_back[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk[channel])
+    );
+
+    logic [PHASE_BITS:0]    increment_value_q;
+    logic [INTEGRAL_BITS-1:0] integral_value_q;
+    logic                   started_value_q;
+
+    always_ff @(posedge context_clk[channel] or negedge rst_n) begin
+      if (!rst_n) begin
+        increment_value_q <= '0;
+        integral_value_q <= '0;
+        started_value_q <= 1'b0;
+      end else if (restart_mask[channel] || !(started_value_q || start) || (started_value_q && filter_dry_q)) begin
+        increment_value_q <= '0;
+        integral_value_q <= '0;
+        started_value_q <= 1'b0;
+      end else begin
+        increment_value_q <= started_value_q ? increment : '0;
+        integral_value_q <= started_value_q ? integral_next : '0;
+        started_value_q <= 1'b1;
+      end
+    end
+
+    assign increment_q[channel] = increment_value_q;
+    assign integral_q[channel] = integral_value_q;
+    assign started_q[channel] = started_value_q;
+  end
+
+  // numerically controlled oscillators: a carry is one client word
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      phase_sum[channel] = {1'b0, phase_q[channel]} + increment_q[channel];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= '0;
+      read_request <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (restart_mask[channel] || !started_q[channel]) begin
+          phase_q[channel] <= '0;
+          read_request[channel] <= 1'b0;
+        end else begin
+          phase_q[channel] <= phase_sum[channel][PHASE_BITS-1:0];
+          read_request[channel] <= phase_sum[channel][PHASE_BITS];
+        end
+      end
+    end
+  end
+
+endmodule

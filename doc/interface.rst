@@ -226,9 +226,12 @@ each window close, for a channel with n slots in the next-period map:
 #. Cm = min(Pserver, floor(R/n)), and then R = R − Cm·n.
 
 A channel starts when its slot set changes in a taken map. At the window close
-where the map is taken its Cm is 0. At the next close its Cm is
+where the map is taken its Cm is 0. At each of the next three closes its Cm is
 ``NOMINAL_CM[c]``, R is 0 and B is discarded, and from the close after that
-the rule above applies. A channel with no slots has Cm = 0 and R = 0. A value
+the rule above applies. The rule's first window therefore starts after the
+channel's first data period (B3), because a window that held the all-stuff
+period and the store's first fill would make Cm swing about Pserver for many
+periods. A channel with no slots has Cm = 0 and R = 0. A value
 of ``NOMINAL_CM[c]`` above Pserver is used as Pserver.
 
 
@@ -351,7 +354,8 @@ In the transmit direction a change proceeds as follows:
        changed channel's JC carry Cm = 0. The data still follow the old map.
    * - W1
      - next window close
-     - The changed channels' Cm is ``NOMINAL_CM[c]``.
+     - The changed channels' Cm is ``NOMINAL_CM[c]``, and stays so at W2 and
+       W3.
    * - B2
      - next boundary
      - The effective map is the new map, and the changed channels restart. A
@@ -492,7 +496,7 @@ table does not list read 0 and ignore writes. Addresses of channels
    * - 0x04
      - ``GAINS``
      - RW
-     - 0x0444
+     - 0x0442
      - [3:0] ``fill_shift`` of the Cm generator, [7:4] ``kp_shift`` and
        [11:8] ``ki_shift`` of clock recovery.
    * - 0x08 + c
@@ -532,9 +536,10 @@ table does not list read 0 and ignore writes. Addresses of channels
      - NCO requests of channel c that were skipped or dropped.
 
 A counter is 16 bits and saturates at 0xFFFF. A write of any value clears it.
-The reset gains (``fill_shift``, ``kp_shift`` and ``ki_shift`` all 4) give
-clock recovery a damping of about 1.4 and a time constant of about 4,500
-cycles.
+The reset gains give the Cm generator a fill gain of 1/4 (``fill_shift`` 2),
+which holds a full-rate client at Pserver and settles a constant-rate client
+at half fill, and give clock recovery (``kp_shift`` and ``ki_shift`` 4) a
+damping of about 1.4 and a time constant of about 4,500 cycles.
 
 
 Resets

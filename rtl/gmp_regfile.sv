@@ -3,7 +3,7 @@ module gmp_regfile
 #(
   parameter int          CHANNELS    = 8,
   parameter logic [15:0] REVISION    = 16'h0001,
-  parameter logic [15:0] GAINS_RESET = 16'h0444
+  parameter logic [15:0] GAINS_RESET = 16'h0442
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -1,0 +1,313 @@
+module gmp_cm_gen
+  import gmp_pkg::*;
+#(
+  parameter int CHANNELS = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [CHANNELS-1:0]       accepted,
+  input  logic                      window_close,
+  input  logic                      boundary,
+  input  slot_map_t                 map_cm,
+  input  logic                      take,
+  input  logic [CHANNELS-1:0]       start_mask,
+  input  logic [7:0][5:0]           map_write_ptr,
+  input  logic [7:0][5:0]           map_read_ptr,
+  input  logic [CHANNELS-1:0][13:0] nominal_cm,
+  input  logic [3:0]                fill_shift,
+  output logic [CHANNELS-1:0][13:0] tx_cm_cur,
+  output logic [CHANNELS-1:0][13:0] tx_cm_sent
+);
+
+  // accepted words in the count window, at most 952n drained plus the
+  // region's 32n, so 13 bits hold them
+  logic [CHANNELS-1:0][12:0] word_count_q;
+  logic [CHANNELS-1:0][12:0] window_words_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count_q <= '0;
+      window_words_q <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (window_close) begin
+          window_words_q[channel] <= word_count_q[channel];
+          word_count_q[channel] <= {12'b0, accepted[channel]};
+        end else if (accepted[channel] && (word_count_q[channel] != 13'h1fff)) begin
+          word_count_q[channel] <= word_count_q[channel] + 13'd1;
+        end
+      end
+    end
+  end
+
+  // state at the close
+  // map_cm, take and start_mask are only valid in the close cycle, and the
+  // close uses the fill and gains of its own cycle, so all are held here.
+  slot_map_t           map_q;
+  logic [7:0][5:0]     fill_q;
+  logic [3:0]          shift_q;
+  logic [CHANNELS-1:0] has_slots;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      has_slots[channel] = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (map_cm[slot] == {1'b1, 3'(channel)}) begin
+          has_slots[channel] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_q <= '0;
+      fill_q <= '0;
+      shift_q <= '0;
+    end else if (window_close) begin
+      map_q <= map_cm;
+      shift_q <= fill_shift;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        fill_q[slot] <= map_write_ptr[slot] - map_read_ptr[slot];
+      end
+    end
+  end
+
+  // channel start
+  // A changed channel gets Cm = 0 at the close of the take and its nominal Cm
+  // with R = 0 at the next three. Only the fourth close after the take counts
+  // a window that lies wholly after B3, when the channel first sends data;
+  // earlier windows hold the stuff-only period and the store's first fill, and
+  // a rule started on them drops Cm far below the client rate and oscillates.
+  // Neither case needs the divider, so both are settled in the close cycle.
+  logic [CHANNELS-1:0][1:0]  nominal_left_q;
+  logic [CHANNELS-1:0]       rule_q;
+  logic [CHANNELS-1:0][17:0] residual_q;
+  logic [CHANNELS-1:0][13:0] computed_q;
+  logic                      divide_done;
+  logic [2:0]                channel_q;
+  logic [13:0]               divide_cm;
+  logic [17:0]               divide_residual;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nominal_left_q <= '0;
+      rule_q <= '0;
+      residual_q <= '0;
+      computed_q <= '0;
+    end else if (window_close) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        rule_q[channel] <= 1'b0;
+        if (take && start_mask[channel]) begin
+          nominal_left_q[channel] <= 2'd3;
+          computed_q[channel] <= '0;
+          residual_q[channel] <= '0;
+        end else if (!has_slots[channel]) begin
+          nominal_left_q[channel] <= '0;
+          computed_q[channel] <= '0;
+          residual_q[channel] <= '0;
+        end else if (nominal_left_q[channel] != 2'd0) begin
+          nominal_left_q[channel] <= nominal_left_q[channel] - 2'd1;
+          computed_q[channel] <= (nominal_cm[channel] > 14'(PSERVER)) ? 14'(PSERVER) : nominal_cm[channel];
+          residual_q[channel] <= '0;
+        end else begin
+          rule_q[channel] <= 1'b1;
+        end
+      end
+    end else if (divide_done) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (int'(channel_q) == channel) begin
+          computed_q[channel] <= divide_cm;
+          residual_q[channel] <= divide_residual;
+          rule_q[channel] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // sequencer
+  // One channel at a time: gather its state, form the new R in two steps,
+  // clamp it, then 15 steps of a restoring division by n give Cm. A pass takes
+  // about 160 cycles, well inside the 952 words before the boundary.
+  logic        busy_q;
+  logic [4:0]  step_q;
+  logic [2:0]  lowest_slot;
+  logic [3:0]  channel_slots;
+  logic        channel_rule;
+  logic [17:0] residual_now;
+  logic [12:0] words_now;
+
+  always_comb begin
+    channel_slots = '0;
+    lowest_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (map_q[slot] == {1'b1, channel_q}) begin
+        channel_slots = channel_slots + 4'd1;
+        lowest_slot = 3'(slot);
+      end
+    end
+    channel_rule = 1'b0;
+    residual_now = '0;
+    words_now = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (int'(channel_q) == channel) begin
+        channel_rule = rule_q[channel];
+        residual_now = residual_q[channel];
+        words_now = window_words_q[channel];
+      end
+    end
+  end
+
+  // step 0: the channel's state
+  logic [17:0] gathered_residual_q;
+  logic [12:0] gathered_words_q;
+  logic [5:0]  gathered_fill_q;
+  logic [3:0]  slots_q;
+
+  // step 1: (F - 256n) >>> G, F = fill * 16n
+  logic signed [6:0]  fill_error;
+  logic signed [13:0] error;
+  logic signed [13:0] error_q;
+
+  assign fill_error = $signed({1'b0, gathered_fill_q}) - 7'sd16;
+  assign error = ((14'(fill_error) * $signed({10'b0, slots_q})) <<< 4) >>> shift_q;
+
+  // step 2: R + B + the shifted error
+  logic signed [22:0] sum;
+  logic signed [22:0] sum_q;
+
+  assign sum = $signed({5'b0, gathered_residual_q}) + $signed({6'b0, gathered_words_q, 4'b0})
+             + 23'(error_q);
+
+  // step 3: clamp to [0, 2 Pserver n], then divide
+  logic [17:0] ceiling;
+  logic [17:0] capacity;
+  logic [17:0] clamped;
+
+  assign capacity = 18'(PSERVER) * 18'(slots_q);
+  assign ceiling = {capacity[16:0], 1'b0};
+
+  always_comb begin
+    if (sum_q < 0) begin
+      clamped = '0;
+    end else if (sum_q > $signed({5'b0, ceiling})) begin
+      clamped = ceiling;
+    end else begin
+      clamped = sum_q[17:0];
+    end
+  end
+
+  logic [17:0] total_q;
+  logic [17:0] capacity_q;
+  logic        over_q;
+  logic [17:0] remainder_q;
+  logic [17:0] divisor_q;
+  logic [12:0] quotient_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      channel_q <= '0;
+      step_q <= '0;
+      gathered_residual_q <= '0;
+      gathered_words_q <= '0;
+      gathered_fill_q <= '0;
+      slots_q <= '0;
+      error_q <= '0;
+      sum_q <= '0;
+      total_q <= '0;
+      capacity_q <= '0;
+      over_q <= 1'b0;
+      remainder_q <= '0;
+      divisor_q <= '0;
+      quotient_q <= '0;
+    end else if (window_close) begin
+      busy_q <= 1'b1;
+      channel_q <= '0;
+      step_q <= '0;
+    end else if (busy_q) begin
+      step_q <= step_q + 5'd1;
+      case (step_q)
+        5'd0: begin
+          gathered_residual_q <= residual_now;
+          gathered_words_q <= words_now;
+          gathered_fill_q <= fill_q[lowest_slot];
+          slots_q <= channel_slots;
+          if (!channel_rule || (channel_slots == 4'd0)) begin
+            step_q <= '0;
+            if (int'(channel_q) == CHANNELS - 1) begin
+              busy_q <= 1'b0;
+            end else begin
+              channel_q <= channel_q + 3'd1;
+            end
+          end
+        end
+        5'd1: begin
+          error_q <= error;
+        end
+        5'd2: begin
+          sum_q <= sum;
+        end
+        5'd3: begin
+          total_q <= clamped;
+          capacity_q <= capacity;
+          over_q <= clamped >= capacity + 18'(slots_q);
+          remainder_q <= clamped;
+          divisor_q <= {slots_q, 14'b0};
+          quotient_q <= '0;
+        end
+        default: begin
+          if (remainder_q >= divisor_q) begin
+            remainder_q <= remainder_q - divisor_q;
+            quotient_q <= {quotient_q[11:0], 1'b1};
+          end else begin
+            quotient_q <= {quotient_q[11:0], 1'b0};
+          end
+          divisor_q <= divisor_q >> 1;
+          if (step_q == 5'd18) begin
+            step_q <= '0;
+            if (int'(channel_q) == CHANNELS - 1) begin
+              busy_q <= 1'b0;
+            end else begin
+              channel_q <= channel_q + 3'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // the last division step is taken in the same cycle as the result; a
+  // quotient above Pserver was flagged when the division was loaded
+  logic [17:0] last_remainder;
+  logic [13:0] quotient_last;
+
+  always_comb begin
+    last_remainder = remainder_q;
+    quotient_last = {quotient_q, 1'b0};
+    if (remainder_q >= divisor_q) begin
+      last_remainder = remainder_q - divisor_q;
+      quotient_last = {quotient_q, 1'b1};
+    end
+    divide_done = busy_q && (step_q == 5'd18);
+    if (over_q) begin
+      divide_cm = 14'(PSERVER);
+      divide_residual = total_q - capacity_q;
+    end else begin
+      divide_cm = quotient_last;
+      divide_residual = last_remainder;
+    end
+  end
+
+  // period boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_cm_cur <= '0;
+      tx_cm_sent <= '0;
+    end else if (boundary) begin
+      tx_cm_cur <= tx_cm_sent;
+      tx_cm_sent <= computed_q;
+    end
+  end
+
+endmodule

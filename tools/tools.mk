@@ -1,0 +1,16 @@
+# command lines of synthesis, layout, simulation and equivalence
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+SIM_RUN = poppy sim
+
+EQUIV_WALL ?= 900
+EQUIV_RUN = python3 tools/eqcheck/run.py --top $(DESIGN) \
+	--lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	--clock clk --clock ring_clk --constant scan_en=0 --remove-port scan_out --tie-open 'sg13g2_sdf*/SCD' \
+	--threads $(THREADS) --wall $(EQUIV_WALL)
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+EQUIV_DEPS = $(wildcard tools/eqcheck/*)

@@ -1,0 +1,54 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/4_gpl.odb
+source $flow_dir/platform.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/place_common.tcl
+set_thread_count $::env(THREADS)
+file mkdir $build_dir/reports
+
+read_constraints $::env(SDC_FUNC)
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $routing_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# repair and legalization
+estimate_parasitics -placement
+set start [clock seconds]
+repair_design -case_ports
+set repair_seconds [expr {[clock seconds] - $start}]
+
+# weak gates left on long wires by the placer; the clock tree stage repairs again with real latencies
+set start [clock seconds]
+repair_timing -setup -skip_buffer_removal
+set timing_seconds [expr {[clock seconds] - $start}]
+set adopted [adopt_cells]
+
+set start [clock seconds]
+detailed_placement
+set detail_seconds [expr {[clock seconds] - $start}]
+check_placement -verbose
+global_connect
+
+check_macros
+check_supplies cells
+check_constrained
+
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+
+# slow corner timing from placement parasitics
+estimate_parasitics -placement
+set report [open $build_dir/reports/5_place.rpt w]
+puts $report "repair_design took $repair_seconds s, repair_timing $timing_seconds s, $adopted cells joined the fence they stand in; detailed placement took $detail_seconds s"
+report_utilization $report
+puts $report [format "setup at slow: worst slack %.3f ns, total negative slack %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+close $report
+report_checks -path_delay max -corner slow -format end -group_path_count 20 -sort_by_slack -digits 3 \
+  >> $build_dir/reports/5_place.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $build_dir/reports/5_place.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow >> $build_dir/reports/5_place.rpt

@@ -19,9 +19,12 @@ module gmp_compactor
   output logic [CHANNELS-1:0] demap_full_event
 );
 
+  slot_map_t           word_map_q;
+  logic [CHANNELS-1:0] word_restart_q;
   logic [7:0]          enabled;
   logic [7:0][2:0]     owner;
-  logic [7:0]          clear;
+  logic [7:0]          restart;
+  logic [7:0]          empty_next;
   logic [7:0][2:0]     rank;
   logic [7:0][3:0]     size;
   logic [7:0][2:0]     rank_q;
@@ -56,27 +59,45 @@ module gmp_compactor
   logic [7:0][1:0][15:0]      residue_clk;
   logic [7:0][1:0][15:0][7:0] residue_q;
 
+  // map_eff and restart_mask lead the word inputs by one cycle, so that a
+  // restarting channel's residues are empty and the rank registers hold the new
+  // map when the multiframe word arrives, whose bytes start the new stream. The
+  // store pointers are cleared with that word, in step with the egress.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_map_q <= '0;
+      word_restart_q <= '0;
+    end else begin
+      word_map_q <= map_eff;
+      word_restart_q <= restart_mask;
+    end
+  end
+
   // slot ownership
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      enabled[slot] = map_eff[slot][3];
-      owner[slot] = map_eff[slot][2:0];
-      clear[slot] = !enabled[slot];
+      enabled[slot] = word_map_q[slot][3];
+      owner[slot] = word_map_q[slot][2:0];
+      restart[slot] = 1'b0;
+      empty_next[slot] = 1'b0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (restart_mask[channel] && owner[slot] == 3'(channel)) begin
-          clear[slot] = 1'b1;
+        if (word_restart_q[channel] && owner[slot] == 3'(channel)) begin
+          restart[slot] = 1'b1;
+        end
+        if (restart_mask[channel] && map_eff[slot][2:0] == 3'(channel)) begin
+          empty_next[slot] = 1'b1;
         end
       end
     end
   end
 
-  // rank, slot count and block length of each slot's channel
+  // rank, slot count and block length of each slot's channel in the next word's map
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       rank[slot] = '0;
       size[slot] = '0;
       for (int other = 0; other < SLOTS; other++) begin
-        if (enabled[other] && owner[other] == owner[slot]) begin
+        if (map_eff[other][3] && map_eff[other][2:0] == map_eff[slot][2:0]) begin
           size[slot] = size[slot] + 4'd1;
           if (other < slot) begin
             rank[slot] = rank[slot] + 3'd1;
@@ -136,7 +157,7 @@ module gmp_compactor
           accepted[slot] = 2'd0;
         end
       end
-      if (clear[slot]) begin
+      if (!enabled[slot]) begin
         accepted[slot] = 2'd0;
       end
     end
@@ -219,7 +240,7 @@ module gmp_compactor
     for (int slot = 0; slot < SLOTS; slot++) begin
       store_fill[slot] = write_pointer_q[slot] - demap_read_ptr[slot];
       request[slot] = ((complete_q[slot] != 2'd0) || position_sum[slot][4])
-          && (store_fill[slot] <= 6'd30) && !clear[slot];
+          && (store_fill[slot] <= 6'd30) && enabled[slot] && !restart[slot];
     end
   end
 
@@ -252,16 +273,19 @@ module gmp_compactor
       published_q <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (clear[slot]) begin
+        if (!enabled[slot] || empty_next[slot]) begin
           complete_q[slot] <= '0;
           position_q[slot] <= '0;
           read_half_q[slot] <= 1'b0;
-          write_pointer_q[slot] <= '0;
-          published_q[slot] <= '0;
         end else begin
           complete_q[slot] <= complete_q[slot] + 2'(position_sum[slot][4]) - 2'(grant[slot]);
           position_q[slot] <= position_sum[slot][3:0];
           read_half_q[slot] <= read_half_q[slot] ^ grant[slot];
+        end
+        if (!enabled[slot] || restart[slot]) begin
+          write_pointer_q[slot] <= '0;
+          published_q[slot] <= '0;
+        end else begin
           write_pointer_q[slot] <= write_pointer_q[slot] + 6'(grant[slot]);
           published_q[slot] <= write_pointer_q[slot];
         end

@@ -139,14 +139,16 @@ module gmp_extractor
     .jc_error_event (jc_error_event)
   );
 
-  // data or stuff for both halves, per channel
+  // data or stuff for both halves, per channel. A restart falls on a multiframe
+  // word, which already starts the accumulator from zero, and a far end may
+  // carry data in that word, so the decision is not held in restart.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : decision
     gmp_decision u_decision (
       .clk            (clk),
       .rst_n          (rst_n),
       .valid          (valid_q),
       .boundary       (word_boundary),
-      .restart        (restart[channel]),
+      .restart        (1'b0),
       .cm_next        (cm_next[channel]),
       .cm_double_next (cm_double_next[channel]),
       .d0             (data_first[channel]),
@@ -197,15 +199,16 @@ module gmp_extractor
     compact_data_q <= word_data_q;
   end
 
-  // residues and the demap store write queue
+  // residues and the demap store write queue, given the map and restarts a
+  // cycle ahead of the word
   gmp_compactor #(
     .CHANNELS (CHANNELS)
   ) u_compactor (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .map_eff          (compact_map_q),
-    .restart_mask     (restart_q),
+    .map_eff          (rx_map_eff),
+    .restart_mask     (restart_delay_q),
     .take_first       (take_first_q),
     .byte_count       (byte_count_q),
     .line_data        (compact_data_q),

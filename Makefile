@@ -141,8 +141,10 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_TCL)
 	fi
 	@grep -F -x -f $(BAD_FLOORPLAN)/expected.txt $(LOG_DIR)/check_floorplan_bad.log
 
+# the bench with its mutants; the mutant runs take most of the time, so they get most of the cores
+SIGNOFF_JOBS ?= 12
 bench:
-	$(call logged,bench,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out build/signoff/bench)
+	$(call logged,bench,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out build/signoff/bench -j $(SIGNOFF_JOBS))
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/bench.log
 
 # the whole sign-off on what is built so far; routing comes later

@@ -5,7 +5,8 @@ Design review
 The block plan was reviewed against the block specification before design
 work began. Each finding was shown with a concrete case, worked step by step
 through the plan, and the plan was then fixed. A row's status becomes closed
-when the test or run that covers it passes.
+when the test or run that covers it passes. The statuses below follow the
+bench and the placement recorded in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ when the test or run that covers it passes.
      - Bench runs ``test=workload`` (Cm = Pserver on every channel from
        reset) and ``test=constant_rate`` (settles at half fill without
        overflow).
-     - open
+     - closed
    * - R2
      - A G.709 far end on slots 0 and 1 with Cm = 15,231 puts data in column
        25, which the extractor took as stuff. JC were read from the lowest
@@ -39,7 +40,7 @@ when the test or run that covers it passes.
        word, and JC read only in the frame of the channel's highest slot.
      - ``test=columns``, against a column table from ITU-T G.709 Annex D for
        channels of 2 and 3 slots, with all-zero overhead in the other frames.
-     - open
+     - closed
    * - R3
      - A channel on all eight slots needs one staging entry a cycle. Three
        entries per channel against a prefetch loop of about seven cycles give
@@ -49,7 +50,7 @@ when the test or run that covers it passes.
        uses at most two bytes a word.
      - ``test=all_slots`` and ``test=workload``, with valid on every cycle for
        a whole row.
-     - open
+     - closed
    * - R4
      - The throughput figure counted line words, so it read 100 with every
        word stuffed. It also counted the start-up period and the standing
@@ -59,7 +60,7 @@ when the test or run that covers it passes.
        direction, over whole multiframes after the loops settle, with stuff
        excluded.
      - ``test=workload``, its figure and its stated settling rule.
-     - open
+     - closed
    * - R5
      - A ring write during ``rst_n`` got no answer and was performed after the
        reset. A toggle handshake replayed a finished request, and
@@ -70,7 +71,7 @@ when the test or run that covers it passes.
        reset clears both halves of a four-phase handshake.
      - ``test=core_reset`` and ``test=ring_reset``, with requests in the last
        ring cycle before each reset and the first after each release.
-     - open
+     - closed
    * - R6
      - ``client_out_ready`` held low for about 225 cycles fills every demap
        region, and a client that stops at a period start empties a mapper
@@ -81,7 +82,7 @@ when the test or run that covers it passes.
        outcomes and a counter for each.
      - ``test=backpressure`` and ``test=client_stop``, and the store's gap
        assertion.
-     - open
+     - closed
    * - R7
      - Adding slot 4 to a channel on slot 0 with Cm = 15,000 sent 30,000
        bytes from about 15,000, and the read pointer ran through unwritten
@@ -92,7 +93,7 @@ when the test or run that covers it passes.
        and the changed channels restart.
      - ``test=map_change``, which adds and removes a slot in traffic and
        checks that the other channels lose nothing.
-     - open
+     - closed
    * - R8
      - Holding ``scan_en`` at 0 in ``func`` and 1 in ``shift`` is refused by
        sign-off, and the fall of ``scan_en`` before capture was never timed.
@@ -100,7 +101,7 @@ when the test or run that covers it passes.
      - In ``shift`` only ``test_mode`` is held. ``scan_en`` is timed with its
        18 ns budget and gets a buffer tree.
      - The early sign-off run in CI and the full sign-off in ``shift`` mode.
-     - open
+     - open, the early run passes and the shift sign-off is not run yet
    * - R9
      - At about 29,000 cells (0.58 to 0.89 mm²) the middle, 839 um by the
        outline's height, would run at 70 to 76% before the clock tree and
@@ -109,7 +110,7 @@ when the test or run that covers it passes.
      - A region budget with the store-side logic in the gaps between the SRAM
        pairs, about 55% in the middle and 60% in the gaps.
      - The floorplan check's region density report at placement.
-     - open
+     - closed at placement
    * - R10
      - The SRAM hold figures came from the tables' smallest slews. At real
        slews each input needs about 0.72 ns of delay at slow and 0.30 ns at
@@ -118,7 +119,7 @@ when the test or run that covers it passes.
      - Hold is repaired at both corners, with room for two delay cells on
        each input in the pair channels.
      - Hold at slow and fast after the clock tree (full sign-off).
-     - open
+     - open, no clock tree yet
    * - R11
      - The SRAM read path has about 1.1 ns of margin, which no RTL change
        widens, and a macro clocked 150 ps late takes 14% of it.
@@ -126,21 +127,21 @@ when the test or run that covers it passes.
      - Each SRAM clock pin is within 0.3 ns of its read registers and never
        later than them.
      - Paths from the SRAM clock pins after the clock tree.
-     - open
+     - open, +0.04 ns at placement with ideal clocks
    * - R12
      - ``VDD!`` covers only the 47 um at each macro's pin edge, so a core
        Metal5 pitch of 75.6 um crosses it only about 59% of the time.
      - minor
      - A macro grid whose straps are placed by script in each supply band.
      - Sign-off's macros and grid checks.
-     - open
+     - open, no routed sign-off yet
    * - R13
      - The finding asked for a block share of the 3% IR drop limit.
      - minor
      - None. The specification gives the block 3% per rail, and the block is
        one level.
      - Sign-off's ir check with the chip's TopMetal2 crossings as sources.
-     - open
+     - open, no routed sign-off yet
    * - R14
      - Sign-off's utilisation_pct counts the SRAMs and reads about 65% where
        the plan's 44% excludes them.
@@ -149,4 +150,4 @@ when the test or run that covers it passes.
        44%.
      - The floorplan check script reports the project's utilization, and
        sign-off reports utilisation_pct.
-     - open
+     - closed

@@ -1,0 +1,86 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the base revision. Slack is at the slow
+corner, setup against 7.272 ns with 0.22 ns uncertainty and 5% derates, with
+ideal clocks and parasitics estimated from placement. Area is the standard-cell
+area placed, without the SRAMs. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - 161997a
+     - synthesis
+     - -1.126
+     - -
+     - -
+     - -
+     - -
+     - 1,323,902
+     - r01_cell_count.rst
+   * - r02
+     - before 161997a
+     - detailed placement
+     - -1.529
+     - -35.706
+     - -
+     - -
+     - -
+     - 1,880,531
+     - r02_first_placement.rst
+   * - r03a
+     - 161997a
+     - detailed placement
+     - -0.145
+     - -0.285
+     - -
+     - -
+     - -
+     - 1,658,253
+     - r03_placement_repair.rst
+   * - r03b
+     - 161997a
+     - detailed placement
+     - -1.330
+     - -1.330
+     - -
+     - -
+     - -
+     - 1,660,787
+     - r03_placement_repair.rst
+   * - r03c
+     - 161997a
+     - detailed placement
+     - -3.852
+     - -870.217
+     - -
+     - -
+     - -
+     - 1,650,899
+     - r03_placement_repair.rst
+   * - r03d
+     - 23ee91c
+     - detailed placement
+     - +0.040
+     - 0.000
+     - -
+     - -
+     - -
+     - 1,659,766
+     - r03_placement_repair.rst
+
+The synthesis slack of r01 is the synthesis tool's own timer with ideal clocks,
+no wires and no buffering of high fanout nets. Hold is not timed before the
+clock tree, and nothing has been routed yet.

@@ -127,7 +127,7 @@ bench and the placement recorded in the run table.
      - Each SRAM clock pin is within 0.3 ns of its read registers and never
        later than them.
      - Paths from the SRAM clock pins after the clock tree.
-     - open, +0.04 ns at placement with ideal clocks
+     - open, +0.214 ns at placement with ideal clocks (r04)
    * - R12
      - ``VDD!`` covers only the 47 um at each macro's pin edge, so a core
        Metal5 pitch of 75.6 um crosses it only about 59% of the time.

@@ -2,7 +2,7 @@
 Sado-GMP interface specification
 ================================
 
-``sado_gmp`` takes client words of up to eight channels on a 128-bit bus, maps
+``sado_gmp`` takes client words of up to six channels on a 128-bit bus, maps
 them with GMP into the transmit OPU2 payload stream of the ODU2 framer, and
 demaps the receive stream back onto a second client bus, paced by clock
 recovery. A register ring on its own clock sets the slot map and reads the
@@ -13,8 +13,9 @@ Recommendation G.709, Interfaces for the optical transport network, Annex D
 (Generic mapping procedure principles).
 
 In this document c is a channel tag, s a slot (0 to 7), n the number of slots
-of a channel, and Pserver = 15,232. ``CHANNELS`` (6 to 8, default 8) is the
-number of channel contexts. Byte k of every 128-bit word is bits 8k+7 to 8k,
+of a channel, and Pserver = 15,232. ``CHANNELS`` is the
+number of channel contexts, 6 in this block (the parameter accepts 6 to 8).
+Tags 6 and 7 are never accepted. Byte k of every 128-bit word is bits 8k+7 to 8k,
 and byte 0 is first in time.
 
 

@@ -2,7 +2,7 @@
 Sado-GMP block plan
 ===================
 
-``sado_gmp`` maps up to eight client channels into the eight 1.25G tributary
+``sado_gmp`` maps up to six client channels into the eight 1.25G tributary
 slots of one OPU2 payload stream with the generic mapping procedure (GMP), and
 demaps them again with ODUflex clock recovery. It is one flat block on IHP
 SG13G2 with eight two-port SRAMs, clocked at 137.5 MHz. What is seen at the
@@ -93,8 +93,10 @@ maps of one direction. The wrappers ``gmp_store``, ``gmp_clock_gate``,
 ``gmp_sync`` and ``gmp_reset_sync`` hold every SRAM, clock gate and
 synchronizer, and no other module instantiates a kit cell.
 
-The parameter ``CHANNELS`` sets the number of channel contexts. It is 8 by
-default and 6 to 8 are accepted with line throughput unchanged. Every
+The parameter ``CHANNELS`` sets the number of channel contexts. The plan had
+8, and 6 to 8 are accepted with line throughput unchanged. The top sets 6,
+the nearest to the cell estimate, because the first synthesis gave 74,037
+cells at 8 and 68,231 at 6 (run r01). Every
 per-channel context (decision state, Cm generator, NCO and filter state,
 ingress and egress sequencing) scales with it, so it is the main size lever.
 Per-slot structures stay at eight, and the ports keep their width for eight
@@ -299,6 +301,13 @@ Middle width (um)                   839          1,013        1,175
 Middle density, all logic there     76%          73%          71%
 Sign-off utilisation_pct            65%          62%          60%
 ==================================  ===========  ===========  ===========
+
+The first syntheses came out far above the estimate (run r01). In run r04 the
+scan netlist holds 1,579,600 um² of standard cells with its flops at their scan
+area, so the script sizes the core at 4,373,785 um², 3,324.96 um by 1,315.44 um
+inside a die of 3,345.30 um by 1,338.12 um. The middle between the SRAM
+columns is then about 1,900 um wide. The outline is fixed as a target only at
+RTL freeze.
 
 Utilization has two meanings, and documents give both. The project's figure is
 standard-cell area over core area less SRAM area. It is 44% by construction for

@@ -80,6 +80,16 @@ area placed, without the SRAMs. A dash means the stage was not reached.
      - -
      - 1,659,766
      - r03_placement_repair.rst
+   * - r04
+     - 28e9543
+     - detailed placement
+     - +0.214
+     - 0.000
+     - -
+     - -
+     - -
+     - 1,664,424
+     - r04_restart_fix.rst
 
 The synthesis slack of r01 is the synthesis tool's own timer with ideal clocks,
 no wires and no buffering of high fanout nets. Hold is not timed before the

@@ -14,3 +14,7 @@ EQUIV_RUN = python3 tools/eqcheck/run.py --top $(DESIGN) \
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 EQUIV_DEPS = $(wildcard tools/eqcheck/*)
+
+# four-state runs: the reset check of the RTL and the shift through the stitched chains
+XCHECK_SIM = poppy sim --top xcheck_tb -nospecify --seed 1
+SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb -nospecify --threads $(THREADS)

@@ -39,11 +39,11 @@ PDN_TCL ?= $(FLOW_DIR)/pdn.tcl
 GLOBAL_PLACE_TCL ?= $(FLOW_DIR)/global_place.tcl
 DETAIL_PLACE_TCL ?= $(FLOW_DIR)/detail_place.tcl
 PICTURE_TCL ?= $(FLOW_DIR)/picture.tcl
+SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
 FLOORPLAN_CHECK_TCL ?= scripts/check_floorplan.tcl
 CHECKS := flow/checks.tcl
 # settings and procedures that the stage scripts share
-STAGE_SHARED := $(sort $(CHECKS) $(filter-out $(FLOORPLAN_TCL) $(PDN_TCL) $(GLOBAL_PLACE_TCL) $(DETAIL_PLACE_TCL) \
-  $(PICTURE_TCL) $(FLOORPLAN_CHECK_TCL) flow/mode_check.tcl flow/netlist.tcl,$(wildcard $(FLOW_DIR)/*.tcl)))
+STAGE_SHARED := $(CHECKS) $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/place_common.tcl
 
 # build
 export BUILD_DIR := build/$(DESIGN)
@@ -75,7 +75,8 @@ define logged
   fi
 endef
 
-.PHONY: all synth constraints floorplan pdn gpl place picture equivalence early check-floorplan check-floorplan-bad bench ci signoff versions clean
+.PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
+  scan-shift scan-shift-bad xcheck xcheck-bad bench ci signoff versions clean
 all: place
 
 # synthesis
@@ -104,8 +105,15 @@ gpl: $(BUILD_DIR)/4_gpl.def
 $(BUILD_DIR)/4_gpl.odb $(BUILD_DIR)/4_gpl.def &: $(BUILD_DIR)/3_pdn.odb $(SDC_FILES) $(GLOBAL_PLACE_TCL) $(STAGE_SHARED)
 	$(call logged,4_gpl,$(PNR_RUN) $(GLOBAL_PLACE_TCL))
 
+# scan chains, stitched by location after global placement
+SCAN_CHAINS := $(REPORT_DIR)/scan_chains.tsv
+scan: $(BUILD_DIR)/4_scan.def
+$(BUILD_DIR)/4_scan.odb $(BUILD_DIR)/4_scan.def $(SCAN_CHAINS) &: $(BUILD_DIR)/4_gpl.odb $(SDC_FILES) $(SCAN_STITCH_TCL) $(STAGE_SHARED)
+	$(call logged,4_scan,$(PNR_RUN) $(SCAN_STITCH_TCL))
+	@tail -n 3 $(REPORT_DIR)/scan_chains.rpt
+
 place: $(BUILD_DIR)/5_place.def
-$(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def &: $(BUILD_DIR)/4_gpl.odb $(SDC_FILES) $(DETAIL_PLACE_TCL) $(STAGE_SHARED)
+$(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def &: $(BUILD_DIR)/4_scan.odb $(SDC_FILES) $(DETAIL_PLACE_TCL) $(STAGE_SHARED)
 	$(call logged,5_place,$(PNR_RUN) $(DETAIL_PLACE_TCL))
 
 picture: $(REPORT_DIR)/$(PLACED).png
@@ -116,7 +124,7 @@ $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb flow/netlist.tcl
 	$(call logged,$*_netlist,NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/netlist.tcl)
 
 # equivalence of the last netlist of the CI flow against the RTL
-EQUIV_NETLIST ?= $(BUILD_DIR)/4_gpl.v
+EQUIV_NETLIST ?= $(BUILD_DIR)/4_scan.v
 equivalence: $(REPORT_DIR)/equivalence.ok
 $(REPORT_DIR)/equivalence.ok: $(EQUIV_NETLIST) $(NETLIST) $(RTL_FILES) $(EQUIV_DEPS)
 	@rm -f $@
@@ -141,6 +149,53 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_TCL)
 	fi
 	@grep -F -x -f $(BAD_FLOORPLAN)/expected.txt $(LOG_DIR)/check_floorplan_bad.log
 
+# shift a pattern through every chain of the stitched netlist
+SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/4_scan.v --chains $(SCAN_CHAINS) \
+  --liberty $(LIB_TYP) --model $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+  --model $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v --jobs $(THREADS)
+SCAN_SHIFT_DEPS := $(BUILD_DIR)/4_scan.v $(SCAN_CHAINS) scripts/scan_shift.py scripts/liberty_models.py
+
+scan-shift: $(REPORT_DIR)/scan_shift.ok
+$(REPORT_DIR)/scan_shift.ok: $(SCAN_SHIFT_DEPS)
+	@rm -f $@
+	$(call logged,scan_shift,SIM_RUN='$(SCAN_SHIFT_SIM)' $(SCAN_SHIFT_RUN) --work $(BUILD_DIR)/scan_shift)
+	@grep -E '^(FAIL|scan shift: )' $(LOG_DIR)/scan_shift.log
+	@touch $@
+
+# the shift simulation must fail on a copy of the netlist in which chains 0 and 1 trade a link
+BAD_SCAN := tests/cases/scan_shift_swapped_links
+scan-shift-bad: $(SCAN_SHIFT_DEPS) $(BAD_SCAN)/swap.txt $(BAD_SCAN)/expected.txt
+	@mkdir -p $(LOG_DIR)
+	@if SIM_RUN='$(SCAN_SHIFT_SIM)' $(SCAN_SHIFT_RUN) --work $(BUILD_DIR)/scan_shift_bad --swap $$(cat $(BAD_SCAN)/swap.txt) \
+	    > $(LOG_DIR)/scan_shift_bad.log 2>&1; then \
+	  echo "scan_shift_bad: the simulation passed a netlist with swapped links"; exit 1; \
+	fi
+	@while read -r line; do \
+	  grep -F -- "$$line" $(LOG_DIR)/scan_shift_bad.log || { echo "scan_shift_bad: no line with: $$line"; exit 1; }; \
+	done < $(BAD_SCAN)/expected.txt
+
+# no control output unknown after reset, in four states
+xcheck: $(REPORT_DIR)/xcheck.ok
+$(REPORT_DIR)/xcheck.ok: $(RTL_FILES) tests/xcheck_tb.sv scripts/xcheck.sh tools/tools.mk
+	@rm -f $@
+	$(call logged,xcheck,SIM_RUN='$(XCHECK_SIM)' scripts/xcheck.sh $(BUILD_DIR)/xcheck)
+	@grep -E '^(XCHECK|xcheck:)' $(LOG_DIR)/xcheck.log
+	@touch $@
+
+# the check must fail when either reset is never asserted
+xcheck-bad: $(RTL_FILES) tests/xcheck_tb.sv scripts/xcheck.sh
+	@mkdir -p $(LOG_DIR)
+	@for case in tests/cases/xcheck_*; do \
+	  name=$$(basename $$case); \
+	  if SIM_RUN='$(XCHECK_SIM)' scripts/xcheck.sh $(BUILD_DIR)/$$name $$(cat $$case/plusargs.txt) > $(LOG_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed"; exit 1; \
+	  fi; \
+	  while read -r line; do \
+	    grep -q -F -- "$$line" $(LOG_DIR)/$$name.log || { echo "$$name: no line with: $$line"; exit 1; }; \
+	  done < $$case/expected.txt; \
+	  echo "$$name: failed as expected"; \
+	done
+
 # the bench with its mutants; the mutant runs take most of the time, so they get most of the cores
 SIGNOFF_JOBS ?= 12
 bench:
@@ -153,20 +208,20 @@ signoff: $(BUILD_DIR)/5_place.def
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff.log
 
 # what CI runs: every step is run and counted, and any failure fails the target
-CI_STEPS := bench gpl equivalence early check-floorplan check-floorplan-bad
+CI_STEPS := bench gpl scan equivalence early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
-	  if [[ $$placed == no && $$step != bench ]]; then \
+	  if [[ $$placed == no && $$step != bench && $$step != xcheck* && $$step != check-floorplan-bad ]]; then \
 	    echo "ci step $$step: failed (the flow did not reach global placement)"; \
 	    failed=$$((failed + 1)); \
-	  elif $(MAKE) --no-print-directory $$step PLACED=4_gpl; then \
+	  elif $(MAKE) --no-print-directory $$step PLACED=4_scan; then \
 	    echo "ci step $$step: passed"; \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "ci step $$step: failed"; \
 	    failed=$$((failed + 1)); \
-	    if [[ $$step == gpl ]]; then placed=no; fi; \
+	    if [[ $$step == gpl || $$step == scan ]]; then placed=no; fi; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

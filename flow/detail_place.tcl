@@ -1,6 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/4_gpl.odb
+read_db $build_dir/4_scan.odb
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl

@@ -398,7 +398,7 @@ proc clock_source {net} {
 set clock_cache [dict create]
 
 set plain [list]
-set domains [dict create]
+set scan_flops [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set pins [list]
@@ -413,29 +413,153 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  set source [expr {$net eq "NULL" ? "no clock" : [clock_source $net]}]
-  dict incr domains $source
+  dict set scan_flops $inst [expr {$net eq "NULL" ? "no clock" : [clock_source $net]}]
 }
 result [expr {[llength $plain] == 0}] "scan flops" "[llength $plain] flip-flops without scan [lrange $plain 0 4]"
 
-set faults [list]
-dict for {source count} $domains {
-  if {![dict exists $scan_chains $source]} {
-    lappend faults "$count flops clocked from $source"
-  }
+# chains as stitched, from each scan_in through scan data pins to its scan_out
+# repair may have put buffers or delay cells on a link, so the walk passes through them
+proc repeater {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
-set lengths [dict create]
+
+proc link_ends {net} {
+  set scan_inputs [list]
+  set ports [list]
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend scan_inputs $iterm
+    } elseif {[repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [link_ends [$output getNet]] more_inputs more_ports
+          lappend scan_inputs {*}$more_inputs
+          lappend ports {*}$more_ports
+        }
+      }
+    }
+  }
+  return [list $scan_inputs $ports]
+}
+
+set synchronizer_stages {*.meta_q* *.sync_q*}
+proc synchronizer_stage {inst} {
+  foreach pattern $::synchronizer_stages {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chain_clocks [list]
 dict for {clock chains} $scan_chains {
-  set count [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : 0}]
-  if {$count < $chains} {
-    lappend faults "$count flops on $clock for $chains chains"
-  }
-  dict set lengths $clock [expr {($count + $chains - 1) / $chains}]
+  lappend chain_clocks {*}[lrepeat $chains $clock]
 }
-set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+set faults [list]
+set on_chain [dict create]
+set successor [dict create]
+set lengths [dict create]
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    lappend faults "chain $chain has no scan ports"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set last ""
+  set mixed 0
+  while {1} {
+    if {$net eq "NULL"} {
+      lappend faults "chain $chain is open after [expr {$last eq "" ? "its scan input" : [$last getName]}]"
+      break
+    }
+    lassign [link_ends $net] next ports
+    if {$last ne "" && "scan_out\[$chain\]" in $ports} {
+      if {[synchronizer_stage $last]} {
+        lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
+      }
+      dict lappend lengths $clock $length
+      break
+    }
+    if {[llength $next] == 0} {
+      lappend faults "chain $chain stops at [$net getName] short of its scan output"
+      break
+    }
+    if {[llength $next] > 1} {
+      lappend faults "chain $chain forks at [$net getName] into [llength $next] scan inputs"
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[dict exists $on_chain $inst]} {
+      lappend faults "chain $chain meets [$inst getName] a second time"
+      break
+    }
+    dict set on_chain $inst $chain
+    if {$last ne ""} {
+      dict set successor $last $inst
+    }
+    if {![dict exists $scan_flops $inst] || [dict get $scan_flops $inst] ne $clock} {
+      incr mixed
+    }
+    incr length
+    set last $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$mixed > 0} {
+    lappend faults "chain $chain holds $mixed flops not clocked from $clock"
+  }
+}
+
+# a synchronizer's first stage shifts into its own second stage and feeds nothing else
+dict for {inst clock} $scan_flops {
+  if {![string match {*.meta_q*} [$inst getName]] || ![dict exists $successor $inst]} {
+    continue
+  }
+  set feeds [dict create]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set feeds [$iterm getInst] 1
+    }
+  }
+  if {[dict keys $feeds] ne [list [dict get $successor $inst]]} {
+    lappend faults "the synchronizer stage [$inst getName] feeds more than its second stage"
+  }
+}
+
+set unchained [expr {[dict size $scan_flops] - [dict size $on_chain]}]
+if {$unchained > 0} {
+  lappend faults "$unchained of [dict size $scan_flops] scan flops on no chain"
+}
+set counts [list]
+dict for {clock chains} $scan_chains {
+  if {![dict exists $lengths $clock]} {
+    continue
+  }
+  set clock_lengths [dict get $lengths $clock]
+  set shortest [tcl::mathfunc::min {*}$clock_lengths]
+  set longest [tcl::mathfunc::max {*}$clock_lengths]
+  if {$longest - $shortest > 1} {
+    lappend faults "chains on $clock from $shortest to $longest flops"
+  }
+  lappend counts "[llength $clock_lengths] on $clock of $shortest to $longest flops"
+}
 set shift_clock [lindex [dict keys $scan_chains] 0]
-if {[dict get $lengths $shift_clock] != $longest} {
-  lappend faults "a chain outside $shift_clock is the longest"
+if {[dict exists $lengths $shift_clock] && [dict size $lengths] > 1} {
+  dict for {clock clock_lengths} $lengths {
+    if {[tcl::mathfunc::max {*}$clock_lengths] > [tcl::mathfunc::max {*}[dict get $lengths $shift_clock]]} {
+      lappend faults "a chain on $clock is longer than those on $shift_clock"
+    }
+  }
 }
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -443,17 +567,11 @@ foreach bterm [$block getBTerms] {
     incr ports
   }
 }
-set chain_total [tcl::mathfunc::round [::tcl::mathop::+ {*}[dict values $scan_chains]]]
-if {$ports != $chain_total} {
-  lappend faults "$ports scan inputs for $chain_total chains"
-}
-set counts [list]
-dict for {clock chains} $scan_chains {
-  set count [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : 0}]
-  lappend counts "$count on $clock in $chains chains of up to [dict get $lengths $clock]"
+if {$ports != [llength $chain_clocks]} {
+  lappend faults "$ports scan inputs for [llength $chain_clocks] chains"
 }
 result [expr {[llength $faults] == 0}] "scan chains" \
-  "[join $counts {, }][expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
+  "[expr {[llength $counts] ? [join $counts {, }] : "no chain complete"}], [dict size $on_chain] of [dict size $scan_flops] scan flops on them[expr {[llength $faults] ? ": [join [lrange $faults 0 9] {, }]" : ""}]"
 
 if {$failures > 0} {
   error "floorplan check: $failures checks failed"

@@ -18,3 +18,6 @@ EQUIV_DEPS = $(wildcard tools/eqcheck/*)
 # four-state runs: the reset check of the RTL and the shift through the stitched chains
 XCHECK_SIM = poppy sim --top xcheck_tb -nospecify --seed 1
 SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb -nospecify --threads $(THREADS)
+
+# options of the layout tool that the stage scripts take from here
+export LAYOUT_OPTIONS = tools/layout_options.tcl

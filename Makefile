@@ -76,7 +76,7 @@ define logged
 endef
 
 .PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
-  scan-shift scan-shift-bad xcheck xcheck-bad bench ci signoff versions clean
+  scan-shift scan-shift-bad xcheck xcheck-bad cts route finish eco gds bench ci signoff versions clean
 all: place
 
 # synthesis
@@ -115,6 +115,40 @@ $(BUILD_DIR)/4_scan.odb $(BUILD_DIR)/4_scan.def $(SCAN_CHAINS) &: $(BUILD_DIR)/4
 place: $(BUILD_DIR)/5_place.def
 $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def &: $(BUILD_DIR)/4_scan.odb $(SDC_FILES) $(DETAIL_PLACE_TCL) $(STAGE_SHARED)
 	$(call logged,5_place,$(PNR_RUN) $(DETAIL_PLACE_TCL))
+
+# clock trees, routing, fill, the ECO stage and the GDS
+CTS_TCL ?= $(FLOW_DIR)/cts.tcl
+ROUTE_TCL ?= $(FLOW_DIR)/route.tcl
+FINISH_TCL ?= $(FLOW_DIR)/finish.tcl
+ECO_TCL ?= $(FLOW_DIR)/eco.tcl
+BACK_SHARED := $(FLOW_DIR)/settings_back.tcl $(FLOW_DIR)/back_common.tcl $(LAYOUT_OPTIONS)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+PYTHON_EXE ?= /opt/eda/bin/python3
+# layouts that the kit ships empty inside the SRAM
+GDS_ALLOW_EMPTY := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)
+
+cts: $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb $(SDC_FILES) $(CTS_TCL) $(STAGE_SHARED) $(BACK_SHARED)
+	$(call logged,6_cts,$(PNR_RUN) $(CTS_TCL))
+
+route: $(BUILD_DIR)/7_route.def
+$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.def &: $(BUILD_DIR)/6_cts.odb $(SDC_FILES) $(ROUTE_TCL) $(STAGE_SHARED) $(BACK_SHARED)
+	$(call logged,7_route,$(PNR_RUN) $(ROUTE_TCL))
+
+finish: $(BUILD_DIR)/8_final.def
+$(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.v &: $(BUILD_DIR)/7_route.odb $(SDC_FILES) $(FINISH_TCL) $(STAGE_SHARED) $(BACK_SHARED)
+	$(call logged,8_final,$(PNR_RUN) $(FINISH_TCL))
+
+eco: $(BUILD_DIR)/9_eco.def
+$(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco.def $(BUILD_DIR)/9_eco.v &: $(BUILD_DIR)/8_final.odb $(SDC_FILES) $(ECO_TCL) $(STAGE_SHARED) $(BACK_SHARED)
+	$(call logged,9_eco,$(PNR_RUN) $(ECO_TCL))
+
+gds: $(BUILD_DIR)/9_eco.gds
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def flow/gds.py
+	$(call logged,$*_gds,$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
 
 picture: $(REPORT_DIR)/$(PLACED).png
 $(REPORT_DIR)/$(PLACED).png: $(PLACED_DEF) $(PICTURE_TCL)
@@ -202,8 +236,8 @@ bench:
 	$(call logged,bench,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out build/signoff/bench -j $(SIGNOFF_JOBS))
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/bench.log
 
-# the whole sign-off on what is built so far; routing comes later
-signoff: $(BUILD_DIR)/5_place.def
+# the whole sign-off on the routed layout after the ECO stage
+signoff: $(BUILD_DIR)/9_eco.gds $(BUILD_DIR)/9_eco.def
 	$(call logged,signoff,signoff run $(SIGNOFF_CONFIG))
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff.log
 

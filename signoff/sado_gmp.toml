@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/sado_gmp/1_synth.v"
-def = "build/sado_gmp/5_place.def"
-gds = "build/sado_gmp/6_final.gds"
+def = "build/sado_gmp/9_eco.def"
+gds = "build/sado_gmp/9_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -119,7 +119,7 @@ bench and the placement recorded in the run table.
      - Hold is repaired at both corners, with room for two delay cells on
        each input in the pair channels.
      - Hold at slow and fast after the clock tree (full sign-off).
-     - open, no clock tree yet
+     - open, hold met at both corners after the clock tree (r05a), routed sign-off not run
    * - R11
      - The SRAM read path has about 1.1 ns of margin, which no RTL change
        widens, and a macro clocked 150 ps late takes 14% of it.
@@ -127,7 +127,7 @@ bench and the placement recorded in the run table.
      - Each SRAM clock pin is within 0.3 ns of its read registers and never
        later than them.
      - Paths from the SRAM clock pins after the clock tree.
-     - open, +0.214 ns at placement with ideal clocks (r04)
+     - open, SRAM clock pins 0.17 to 0.23 ns ahead of their read registers after the tree (r05a), routed sign-off not run
    * - R12
      - ``VDD!`` covers only the 47 um at each macro's pin edge, so a core
        Metal5 pitch of 75.6 um crosses it only about 59% of the time.

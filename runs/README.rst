@@ -90,7 +90,29 @@ area placed, without the SRAMs. A dash means the stage was not reached.
      - -
      - 1,664,424
      - r04_restart_fix.rst
+   * - r05a
+     - 1ff632a
+     - global routing, stopped
+     - -5.29
+     - -
+     - +0.082
+     - 2,687
+     - -
+     - -
+     - r05_back_end.rst
+   * - r05b
+     - 1ff632a, scratch floorplan
+     - ECO on the routed layout
+     - +0.410
+     - 0.000
+     - +0.033
+     - 55
+     - 0
+     - -
+     - r05_back_end.rst
 
 The synthesis slack of r01 is the synthesis tool's own timer with ideal clocks,
 no wires and no buffering of high fanout nets. Hold is not timed before the
-clock tree, and nothing has been routed yet.
+clock tree. Rows r05 are timed with propagated clocks: r05a on global routes
+(hold after the clock tree), r05b by the sign-off command on extracted
+parasitics, with overflow from global routing and DRC from the router's check.

@@ -56,7 +56,26 @@ In the run on 6bbbbbc, mutant 4 failed the constant-rate run, which now
 gives three sources of different rates and checks every Cm that the
 sigma-delta carries against its own source, mutant 96 failed the map change
 run, and mutant 11 failed the registers run (``mutants/mutants.csv`` of that
-run). The six left
-need a map change that restarts a channel on slot 0 or 7 while reads are in
-flight and follows its stream, and a register run that checks every other
-counter after each clearing write. Those tests are not written yet.
+run).
+
+For five of the six left there is an argument, not a proof, that they change
+no output, and hand-applied copies of them in a scratch RTL gave output equal
+to the design's, cycle by cycle, in a map change with a killed ingress word and
+demap reads in flight:
+
+* 18: a restarting slot is held from the boundary cycle and its prefetch
+  restarts four cycles later, after its last read has landed, so no mapper
+  read is in flight at a restart.
+* 12: a stale demap entry lands before any fresh read, and the restarted
+  channel's clock recovery waits for about 14 entries a slot, so the entries
+  are reloaded before the egress uses them.
+* 90 and 100: every killed slot is reset to its new offset before a word is
+  accepted, new words overwrite the positions from the offset up, and the
+  transmit side skips those below it.
+* 107: the stale pointer of a disabled slot 0 shows for one cycle, in which
+  the egress clears that slot. No run disables slot 0, so this rests on the
+  argument alone.
+
+Mutant 109 failed a scratch bench in which the back-pressure run checks that a
+write to a channel's other counters leaves its DEMAP_EMPTY count standing. That
+check is not committed yet, so 109 stays a survivor of the committed bench.

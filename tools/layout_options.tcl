@@ -16,3 +16,6 @@ proc tree_options {max_slew timing_driven} {
   }
   return $options
 }
+
+# repair_design buffers the nets of ports under case analysis too (scan_en and test_mode in the functional mode)
+set repair_design_options {-case_ports}

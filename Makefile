@@ -76,7 +76,7 @@ define logged
 endef
 
 .PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
-  scan-shift scan-shift-bad xcheck xcheck-bad cts route finish eco gds bench ci signoff versions clean
+  scan-shift scan-shift-bad xcheck xcheck-bad cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-run versions clean
 all: place
 
 # synthesis
@@ -113,7 +113,7 @@ $(BUILD_DIR)/4_scan.odb $(BUILD_DIR)/4_scan.def $(SCAN_CHAINS) &: $(BUILD_DIR)/4
 	@tail -n 3 $(REPORT_DIR)/scan_chains.rpt
 
 place: $(BUILD_DIR)/5_place.def
-$(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def &: $(BUILD_DIR)/4_scan.odb $(SDC_FILES) $(DETAIL_PLACE_TCL) $(STAGE_SHARED)
+$(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def &: $(BUILD_DIR)/4_scan.odb $(SDC_FILES) $(DETAIL_PLACE_TCL) $(STAGE_SHARED) $(LAYOUT_OPTIONS)
 	$(call logged,5_place,$(PNR_RUN) $(DETAIL_PLACE_TCL))
 
 # clock trees, routing, fill, the ECO stage and the GDS
@@ -184,13 +184,15 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_TCL)
 	@grep -F -x -f $(BAD_FLOORPLAN)/expected.txt $(LOG_DIR)/check_floorplan_bad.log
 
 # shift a pattern through every chain of the stitched netlist
-SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/4_scan.v --chains $(SCAN_CHAINS) \
+SCAN_NETLIST ?= $(BUILD_DIR)/4_scan.v
+SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
   --liberty $(LIB_TYP) --model $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
   --model $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v --jobs $(THREADS)
-SCAN_SHIFT_DEPS := $(BUILD_DIR)/4_scan.v $(SCAN_CHAINS) scripts/scan_shift.py scripts/liberty_models.py
+SCAN_SHIFT_DEPS := $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py scripts/liberty_models.py
 
-scan-shift: $(REPORT_DIR)/scan_shift.ok
-$(REPORT_DIR)/scan_shift.ok: $(SCAN_SHIFT_DEPS)
+SCAN_SHIFT_OK := $(REPORT_DIR)/scan_shift.$(basename $(notdir $(SCAN_NETLIST))).ok
+scan-shift: $(SCAN_SHIFT_OK)
+$(SCAN_SHIFT_OK): $(SCAN_SHIFT_DEPS)
 	@rm -f $@
 	$(call logged,scan_shift,SIM_RUN='$(SCAN_SHIFT_SIM)' $(SCAN_SHIFT_RUN) --work $(BUILD_DIR)/scan_shift)
 	@grep -E '^(FAIL|scan shift: )' $(LOG_DIR)/scan_shift.log
@@ -230,14 +232,38 @@ xcheck-bad: $(RTL_FILES) tests/xcheck_tb.sv scripts/xcheck.sh
 	  echo "$$name: failed as expected"; \
 	done
 
-# the bench with its mutants; the mutant runs take most of the time, so they get most of the cores
+# the bench with its coverage and mutants; the mutant runs take most of the time, so they get most of the cores
 SIGNOFF_JOBS ?= 12
 bench:
-	$(call logged,bench,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out build/signoff/bench -j $(SIGNOFF_JOBS))
+	$(call logged,bench,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff/bench -j $(SIGNOFF_JOBS))
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/bench.log
 
-# the whole sign-off on the routed layout after the ECO stage
-signoff: $(BUILD_DIR)/9_eco.gds $(BUILD_DIR)/9_eco.def
+# the whole sign-off on the routed layout after the ECO stage, then the project's own checks: the scan shift on the
+# final netlist and the floorplan check on the detailed placement, which fill and hold buffers would confuse;
+# every step runs, and any failure fails the target
+FINAL := 9_eco
+signoff: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def $(BUILD_DIR)/$(FINAL).v
+	@failed=0; \
+	for step in feed-points feed-points-bad signoff-run scan-shift xcheck check-floorplan; do \
+	  if $(MAKE) --no-print-directory $$step PLACED=5_place SCAN_NETLIST=$(BUILD_DIR)/$(FINAL).v; then \
+	    echo "signoff step $$step: passed"; \
+	  else \
+	    echo "signoff step $$step: failed"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[[ $$failed -eq 0 ]]
+
+# the static drop's feed points in the configuration match the routed straps
+feed-points: $(BUILD_DIR)/$(FINAL).def scripts/ir_sources.py
+	python3 scripts/ir_sources.py --def $< --config $(SIGNOFF_CONFIG) --check
+
+# it must fail with the chip's straps at another phase
+feed-points-bad: $(BUILD_DIR)/$(FINAL).def scripts/ir_sources.py
+	@if python3 scripts/ir_sources.py --def $< --config $(SIGNOFF_CONFIG) --offsets 0 75 --check; then \
+	  echo "feed_points_bad: the check passed feed points of another phase"; exit 1; \
+	fi
+
+signoff-run: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
 	$(call logged,signoff,signoff run $(SIGNOFF_CONFIG))
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff.log
 

@@ -101,3 +101,56 @@ proc adopt_cells {} {
   }
   return $adopted
 }
+
+# inputs under case analysis (the test controls in the functional mode) that buffer_ports leaves out get a buffer
+# of their own; clock inputs get theirs from the clock tree stage, and unread inputs need none
+proc buffer_held_inputs {} {
+  set clock_ports [list]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered [list]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match $::port_buffer_pattern [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -buffer_name port_buffer_$name \
+      -net_name port_buffer_$name
+    lappend buffered $name
+  }
+  return $buffered
+}
+
+# ports whose net meets anything other than one buffer
+proc unbuffered_ports {} {
+  set missing [list]
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    if {[llength $iterms] != 1 || ![string match $::port_buffer_pattern [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  return $missing
+}

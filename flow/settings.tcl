@@ -5,7 +5,8 @@ set utilization_limit 0.52
 set die_aspect 2.5
 set core_margin 10.0
 set macro_halo 4.0
-set channel_height 60.0
+# the sram channels: 60 um overflowed global routing at their mouths by 2,687 tracks (run r05a); 100 um routed
+set channel_height 100.0
 set pin_edge_keepout 6.0
 
 set stores {
@@ -24,7 +25,7 @@ set regions {
 set density_budget {
   middle 0.55
   west_gap 0.60
-  east_gap 0.60
+  east_gap 0.50
 }
 set density_tolerance 0.05
 
@@ -55,9 +56,14 @@ set macro_strap_width 3.0
 set macro_strap_pitch 12.0
 
 # placement and routing
+# port buffers: the cell for inputs that buffer_ports leaves out, and the cells that count as a port's buffer
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_pattern sg13g2_buf_*
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
-set place_density 0.62
+# near the gap budgets: at 0.62 cells crowded inside the fences, and global routing left 59 tracks over at their edges
+# and the sram channel mouths, against 34 at 0.56 (runs r07 and r08)
+set place_density 0.56
 set routing_layer_adjustment {
   Metal2 0.65
   Metal3 0.5

@@ -65,7 +65,9 @@ class Netlist:
             if 'SCD' in pins:
                 self.scan_loads.setdefault(pins['SCD'], []).append(name)
             if re.match(r'sg13g2_(buf|dlygate)', cell) and 'A' in pins and 'X' in pins:
-                self.repeaters.setdefault(pins['A'], []).append(pins['X'])
+                self.repeaters.setdefault(pins['A'], []).append((pins['X'], 0))
+            if re.match(r'sg13g2_inv_', cell) and 'A' in pins and 'Y' in pins:
+                self.repeaters.setdefault(pins['A'], []).append((pins['Y'], 1))
 
     def cells(self):
         return sorted({cell for cell, _, _ in self.instances.values()})
@@ -88,19 +90,26 @@ class Netlist:
         text = self.text[:pieces[0][0]] + pieces[0][2] + self.text[pieces[0][1]:pieces[1][0]] + pieces[1][2] + self.text[pieces[1][1]:]
         return text
 
-    # nets reached from a net through buffers and delay cells, which repair may put on a link, and the scan inputs on them
+    # nets reached from a net through buffers, delay cells and inverters, which repair may put on a link, and the
+    # scan inputs on them; a link must pass an even number of inverters
     def link_ends(self, net):
         scan_inputs = []
+        inverted = []
         nets = set()
-        pending = [net]
+        pending = [(net, 0)]
+        seen = set()
         while pending:
-            current = pending.pop()
-            if current in nets:
+            current, parity = pending.pop()
+            if (current, parity) in seen:
                 continue
-            nets.add(current)
-            scan_inputs += self.scan_loads.get(current, [])
-            pending += self.repeaters.get(current, [])
-        return scan_inputs, nets
+            seen.add((current, parity))
+            if parity:
+                inverted += self.scan_loads.get(current, [])
+            else:
+                nets.add(current)
+                scan_inputs += self.scan_loads.get(current, [])
+            pending += [(load, parity ^ flip) for load, flip in self.repeaters.get(current, [])]
+        return scan_inputs, nets, inverted
 
     # the chain as wired, from the scan input through scan data pins to the scan output
     def trace(self, chain):
@@ -109,9 +118,11 @@ class Netlist:
         members = []
         seen = set()
         while True:
-            loads, nets = self.link_ends(net)
+            loads, nets, inverted = self.link_ends(net)
             if members and (target in nets or self.aliases.get(target) in nets):
                 return members, None
+            if inverted:
+                return members, f'it reaches {inverted[0]} from {net} through an odd number of inverters'
             if not loads:
                 return members, f'it stops at {net} short of {target}'
             if len(loads) > 1:

@@ -53,7 +53,9 @@ add_pdn_stripe -grid core -layer $core_layer -nets VSS -width $core_width \
 add_pdn_stripe -grid core -layer $core_layer -nets VDD -width $core_width \
   -pitch [expr {$pitch_rows * $row_height}] -offset [expr {($ground_rows + $pair_rows) * $row_height}]
 add_pdn_stripe -grid core -layer $top_layer -width $top_width -pitch $top_pitch -offset $top_offset
-add_pdn_connect -grid core -layers [list Metal1 $top_layer]
+# two cuts wide where a rail crosses a TopMetal1 strap: full-width stacks walled off the Metal2 and Metal4 tracks under
+# every strap, and global routing overflowed there (r08)
+add_pdn_connect -grid core -layers [list Metal1 $top_layer] -max_columns 2
 # one short stack where a rail runs under its strap, since a full-length via would wall off Metal2 to Metal4
 add_pdn_connect -grid core -layers [list Metal1 $core_layer] -max_columns 4
 add_pdn_connect -grid core -layers [list $core_layer $top_layer]

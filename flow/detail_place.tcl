@@ -20,6 +20,7 @@ foreach {layer adjustment} $routing_layer_adjustment {
 set start [clock seconds]
 buffer_ports -inputs -outputs
 set port_buffers [buffer_held_inputs]
+keep_port_buffers $held_port_buffers
 set port_seconds [expr {[clock seconds] - $start}]
 
 # repair and legalization

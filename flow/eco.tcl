@@ -127,6 +127,7 @@ puts $report "\nslack in ns on extracted wires"
 report_slack_summary $report after
 puts $report [format "hold slack in scan shift: %.3f ns" [shift_hold_slack]]
 puts $report "slew, capacitance and fanout limits missed: [limit_misses]"
+puts $report "ports with no buffer of their own: [join [unbuffered_ports] {, }]"
 close $report
 report_checks -path_delay max -corner slow -format end -group_path_count 10 -sort_by_slack -digits 3 >> $build_dir/reports/9_eco.rpt
 report_checks -path_delay min -corner fast -format end -group_path_count 10 -sort_by_slack -digits 3 >> $build_dir/reports/9_eco.rpt

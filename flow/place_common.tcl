@@ -102,6 +102,31 @@ proc adopt_cells {} {
   return $adopted
 }
 
+proc is_buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::port_buffer_pattern {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the buffers of the given input ports, which repair must leave in place
+proc keep_port_buffers {ports} {
+  set kept [list]
+  foreach name $ports {
+    set iterms [[[$::block findBTerm $name] getNet] getITerms]
+    if {[llength $iterms] != 1 || ![is_buffer_cell [[lindex $iterms 0] getInst]]} {
+      error "port $name has no buffer of its own to keep"
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set_dont_touch [get_cells [$inst getName]]
+    lappend kept [$inst getName]
+  }
+  return $kept
+}
+
 # inputs under case analysis (the test controls in the functional mode) that buffer_ports leaves out get a buffer
 # of their own; clock inputs get theirs from the clock tree stage, and unread inputs need none
 proc buffer_held_inputs {} {
@@ -126,7 +151,7 @@ proc buffer_held_inputs {} {
     if {![llength $loads]} {
       continue
     }
-    if {[llength $loads] == 1 && [string match $::port_buffer_pattern [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [is_buffer_cell [[lindex $loads 0] getInst]]} {
       continue
     }
     insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -buffer_name port_buffer_$name \
@@ -136,7 +161,7 @@ proc buffer_held_inputs {} {
   return $buffered
 }
 
-# ports whose net meets anything other than one buffer
+# ports whose net meets anything other than one buffer, antenna diodes aside
 proc unbuffered_ports {} {
   set missing [list]
   foreach bterm [$::block getBTerms] {
@@ -144,11 +169,13 @@ proc unbuffered_ports {} {
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set iterms [$net getITerms]
+    set iterms [lmap iterm [$net getITerms] {
+      expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? [continue] : $iterm}
+    }]
     if {![llength $iterms]} {
       continue
     }
-    if {[llength $iterms] != 1 || ![string match $::port_buffer_pattern [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] != 1 || ![is_buffer_cell [[lindex $iterms 0] getInst]]} {
       lappend missing [$bterm getName]
     }
   }

@@ -58,7 +58,9 @@ set macro_strap_pitch 12.0
 # placement and routing
 # port buffers: the cell for inputs that buffer_ports leaves out, and the cells that count as a port's buffer
 set port_buffer_cell sg13g2_buf_4
-set port_buffer_pattern sg13g2_buf_*
+set port_buffer_pattern {sg13g2_buf_* sg13g2_dlygate*}
+# setup repair took the buffers of these asynchronous inputs out to shorten their max-delay paths (r09), so they are kept
+set held_port_buffers {rst_n ring_rst_n}
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 # near the gap budgets: at 0.62 cells crowded inside the fences, and global routing left 59 tracks over at their edges

@@ -60,6 +60,7 @@ PLACED_DEF := $(BUILD_DIR)/$(PLACED).def
 include tools/tools.mk
 
 comma := ,
+space := $(subst ,, )
 
 # run a step with its output in a log, and show the end of the log if it fails
 define logged
@@ -76,7 +77,7 @@ define logged
 endef
 
 .PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
-  scan-shift scan-shift-bad xcheck xcheck-bad cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-run versions clean
+  scan-shift scan-shift-bad xcheck xcheck-bad cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-rtl versions clean
 all: place
 
 # synthesis
@@ -244,7 +245,7 @@ bench:
 FINAL := 9_eco
 signoff: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def $(BUILD_DIR)/$(FINAL).v
 	@failed=0; \
-	for step in feed-points feed-points-bad signoff-run scan-shift xcheck check-floorplan; do \
+	for step in feed-points feed-points-bad signoff-main signoff-rtl scan-shift xcheck check-floorplan; do \
 	  if $(MAKE) --no-print-directory $$step PLACED=5_place SCAN_NETLIST=$(BUILD_DIR)/$(FINAL).v; then \
 	    echo "signoff step $$step: passed"; \
 	  else \
@@ -263,9 +264,18 @@ feed-points-bad: $(BUILD_DIR)/$(FINAL).def scripts/ir_sources.py
 	  echo "feed_points_bad: the check passed feed points of another phase"; exit 1; \
 	fi
 
-signoff-run: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
-	$(call logged,signoff,signoff run $(SIGNOFF_CONFIG))
+# the rtl check reads the whole RTL flat in about 27 GB, and beside the mutant proofs it ran out of memory on a
+# 47 GB machine (r07, r09, r10), so it runs on its own after the other checks
+SIGNOFF_CHECKS := lock design bench coverage mutants gatesim size equiv structure crossings frozen placement macros grid \
+  routing antenna power ir drc lvs corners parasitics slack clocks electrical sdc constrained exceptions rebuilt levels \
+  goals faults record
+signoff-main: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
+	$(call logged,signoff,signoff run $(SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(SIGNOFF_CHECKS))) -j 4)
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff.log
+
+signoff-rtl: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
+	$(call logged,signoff_rtl,signoff run $(SIGNOFF_CONFIG) --only rtl --out build/signoff/$(DESIGN).rtl -j 1)
+	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff_rtl.log
 
 # what CI runs: every step is run and counted, and any failure fails the target
 CI_STEPS := bench gpl scan equivalence early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad

@@ -6,7 +6,7 @@ The block plan was reviewed against the block specification before design
 work began. Each finding was shown with a concrete case, worked step by step
 through the plan, and the plan was then fixed. A row's status becomes closed
 when the test or run that covers it passes. The statuses below follow the
-bench and the placement recorded in the run table.
+bench and the sign-off run on the routed layout of r10.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,8 @@ bench and the placement recorded in the run table.
      - In ``shift`` only ``test_mode`` is held. ``scan_en`` is timed with its
        18 ns budget and gets a buffer tree.
      - The early sign-off run in CI and the full sign-off in ``shift`` mode.
-     - open, the early run passes and the shift sign-off is not run yet
+     - closed, sign-off's slack check passes in ``shift`` at all three
+       corners on the routed layout (r10)
    * - R9
      - At about 29,000 cells (0.58 to 0.89 mm²) the middle, 839 um by the
        outline's height, would run at 70 to 76% before the clock tree and
@@ -119,7 +120,8 @@ bench and the placement recorded in the run table.
      - Hold is repaired at both corners, with room for two delay cells on
        each input in the pair channels.
      - Hold at slow and fast after the clock tree (full sign-off).
-     - open, hold met at both corners after the clock tree (r05a), routed sign-off not run
+     - closed, sign-off's slack check passes hold in both modes at the
+       slow, typical and fast corners on the routed layout (r10)
    * - R11
      - The SRAM read path has about 1.1 ns of margin, which no RTL change
        widens, and a macro clocked 150 ps late takes 14% of it.
@@ -127,21 +129,23 @@ bench and the placement recorded in the run table.
      - Each SRAM clock pin is within 0.3 ns of its read registers and never
        later than them.
      - Paths from the SRAM clock pins after the clock tree.
-     - open, SRAM clock pins 0.17 to 0.23 ns ahead of their read registers after the tree (r05a), routed sign-off not run
+     - closed, every SRAM clock pin 0.205 to 0.240 ns ahead of its
+       earliest read register at slow after the tree, and sign-off's slack
+       check passes on the routed layout (r10)
    * - R12
      - ``VDD!`` covers only the 47 um at each macro's pin edge, so a core
        Metal5 pitch of 75.6 um crosses it only about 59% of the time.
      - minor
      - A macro grid whose straps are placed by script in each supply band.
      - Sign-off's macros and grid checks.
-     - open, no routed sign-off yet
+     - closed, both pass on the routed layout (r10)
    * - R13
      - The finding asked for a block share of the 3% IR drop limit.
      - minor
      - None. The specification gives the block 3% per rail, and the block is
        one level.
      - Sign-off's ir check with the chip's TopMetal2 crossings as sources.
-     - open, no routed sign-off yet
+     - open, the check fails at 8.78% on VDD and 8.89% on VSS (r10)
    * - R14
      - Sign-off's utilisation_pct counts the SRAMs and reads about 65% where
        the plan's 44% excludes them.

@@ -393,6 +393,13 @@ are less critical than the middle, since their logic is not in the decision
 loop. The project's floorplan check reports the density of each region at
 placement.
 
+The routed layout departs from these first figures where routing asked for
+it. The pair channels are 100 um high, since 60 um overflowed global routing
+by 2,687 tracks at their mouths (run r05a). The east gap's budget is 50%, and
+global placement aims at a density of 0.56, near the gap budgets, so that cells
+do not crowd parts of a fence. In run r10 the middle is placed at 47%, the
+west gap at 56% and the east gap at 52%.
+
 Pins
 ----
 
@@ -444,12 +451,16 @@ core pitch would land on the ``VDD!`` band only about 59% of the time. A macro
 grid therefore places Metal5 straps by script inside each macro's supply pin
 bands. TopMetal1 straps run north and south and are the block's supply pins.
 TopMetal2 belongs to the chip, and signals are routed on Metal1 to Metal5
-only.
+only. Each rail joins a TopMetal1 strap it crosses through a via stack two cuts
+wide, because full-width stacks took the Metal2 and Metal4 tracks under every
+strap and global routing overflowed there (run r09).
 
 The static IR drop must be no more than 3% on each rail. The block is one
 level, so the whole 3% is its own. The chip's TopMetal2 straps are taken to run
 east and west, one VDD and one VSS every 150 um, and the drop is judged with
-the sources at their crossings with the block's TopMetal1 straps.
+the sources at their crossings with the block's TopMetal1 straps. The chip's
+phase is taken as VDD at 37.5 um and VSS at 112.5 um from the block's south
+edge, which gives 396 feed points on each rail.
 
 
 Timing budgets
@@ -500,5 +511,27 @@ the same targets.
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. At freeze the outline joins the block's
-sign-off limits and coverage joins CI.
+The base revision's RTL is frozen at commit 28e9543, the last commit that
+changed ``rtl/``. The first routed layouts and the full sign-off runs on them
+(runs r07 to r10) called for no RTL change. From freeze on, CI runs the
+sign-off command's coverage check with the bench, and an RTL change needs a
+reason from a sign-off report, a review finding or a failing test.
+
+The outline that the 44% rule gives for the frozen base netlist is fixed as a
+target from here on (run r10, the same netlist as r04):
+
+=====================  =======================  ==============
+Figure                 Value                    Source
+=====================  =======================  ==============
+Scan netlist cells     1,579,600 um² of cells   synthesis, r10
+SRAMs                  8, 770,133 um²           floorplan
+Die                    3,345.30 × 1,338.12 um   floorplan, r10
+Die area               4,476,413 um²            floorplan, r10
+Core                   3,324.96 × 1,315.44 um   floorplan, r10
+Core area              4,373,785 um²            floorplan, r10
+Core offset            10.08 um, 11.34 um       floorplan, r10
+=====================  =======================  ==============
+
+The block is one level with no hardened partition, so timing across a
+hierarchy does not apply. Sign-off times the flat routed block in each mode
+and corner.

@@ -110,9 +110,53 @@ area placed, without the SRAMs. A dash means the stage was not reached.
      - 0
      - -
      - r05_back_end.rst
+   * - r07
+     - 7cea713 at density 0.62
+     - ECO on the routed layout, GDS
+     - +0.507
+     - 0.000
+     - +0.036
+     - 59
+     - 0
+     - 1,671,373
+     - r07_routing.rst
+   * - r08
+     - 7cea713
+     - ECO on the routed layout, GDS
+     - +0.503
+     - 0.000
+     - +0.053
+     - 34
+     - 0
+     - 1,676,988
+     - r07_routing.rst
+   * - r09
+     - 4f53055
+     - ECO on the routed layout, GDS
+     - +0.363
+     - 0.000
+     - +0.066
+     - 5
+     - 0
+     - 1,676,988
+     - r07_routing.rst
+   * - r10
+     - 4984d1a
+     - full sign-off of the GDS
+     - +0.455
+     - 0.000
+     - +0.069
+     - 7
+     - 0
+     - 1,676,428
+     - r10_signoff.rst
 
 The synthesis slack of r01 is the synthesis tool's own timer with ideal clocks,
 no wires and no buffering of high fanout nets. Hold is not timed before the
 clock tree. Rows r05 are timed with propagated clocks: r05a on global routes
 (hold after the clock tree), r05b by the sign-off command on extracted
 parasitics, with overflow from global routing and DRC from the router's check.
+Rows r07 to r09 give the flow's own extracted slack after the ECO stage (r07
+before it), with the cell area at detailed placement. Row r10 gives the sign-off
+command's figures on extracted parasitics, worst of both modes and all three
+corners (``r10_signoff.rst``).

@@ -111,7 +111,12 @@ What follows
 * The static drop misses the 3% limit on both rails by almost three times,
   with its worst pins at the core's west edge in the west gap, between the map
   store's SRAM pairs. The average drop on VDD is 3.7 mV, and 9,214 of 258,696
-  supply pins are past 3%. The drop was not judged on an earlier layout, so it
+  supply pins are past 3%. Binned in tiles of 250 by 150 um from
+  ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, the drop is worst in the
+  band between the SRAM rows (y 600 to 900 um) and falls from west to east
+  (VDD 105 mV at the west edge, 77 mV at x 750 to 1000 um), and about 50
+  tiles on each rail have some pin past 3%. A pattern this wide points at the
+  grid as a whole rather than at one cell or strap. The drop was not judged on an earlier layout, so it
   is not known whether the two-cut rail stacks of r09 take part in it. The
   next runs compare the drop with full-width stacks and look at how the west
   gap's rails reach the first TopMetal1 straps (R13).

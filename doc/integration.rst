@@ -77,6 +77,17 @@ driver into every arc. The writer leaves out exceptions given with ``-to`` or
 chains and the bounds between the two clocks), and warns that the model may
 then be tighter than the block.
 
+The abstract gives every signal pin its antenna figures on the pin's layer:
+the gate area behind each input (``ANTENNAGATEAREA``, with the largest
+ratios that the block's side of the net already has), the diffusion area of
+each output's driver (``ANTENNADIFFAREA``), and the block's own wire on the
+net where there is one (``ANTENNAPARTIALMETALAREA``). Inputs that a
+revision leaves unread have no gate area: ``line_rx_oh[23:0]`` in the base
+revision, and the nine reserved bits of JC4 to JC6 in the ΣCnD revision.
+A net that crosses the block's edge has its wire on one side and its gates
+or driver on the other, so the chip's antenna repair needs these figures:
+the block's own antenna check ends at its pins.
+
 The standalone SDC files copy the common constraints into each mode's file.
 The port budgets count from the mean clock arrival at the registers. In each
 file that arrival is named as the clock pin of the register nearest the mean

@@ -618,6 +618,8 @@ failed on the design as it stood:
      - minor
      - Both are taken modulo 2^14, as the field holds 14 bits, and N is then
        clamped to Pserver.
-     - The model and the JC check both use 14-bit sums. No run reaches a
-       wrap.
-     - open
+     - ``make jc-increment``, cases "hunt synchronizes on −1 from 0",
+       "−2 from 0" and "−1 from 0", each read as Pserver by the JC check and
+       the model's sink. On a copy of the JC check without the clamp the
+       three cases fail (16383, 16382 and 16383).
+     - closed

@@ -360,6 +360,22 @@ module jc_increment_tb;
     period(coded(2, 2));
     expect_sink("unchanged nominal Cm", 2, 1'b0, 8);
 
+    // N + k and a candidate are taken modulo 2^14, and N is then clamped to Pserver: a -1 from a held candidate of
+    // 0 in hunt, a -2 from 0 and a -1 from 0 when synchronized each give 2^14 - 1 or 2^14 - 2, read as Pserver
+    period(block(14'd77, 1'b0, 1'b1));
+    expect_sink("decrement that matches no pattern", 2, 1'b1, 8);
+    period(block(14'd1 ^ ~INVERTED, 1'b0, 1'b1));
+    expect_sink("hunt holds the candidate 0 of -1 from 1", 2, 1'b1, 8);
+    period(block(14'd0 ^ ~INVERTED, 1'b0, 1'b1));
+    expect_sink("hunt synchronizes on -1 from 0, wrapped and clamped", 15232, 1'b0, 8);
+    period(coded(0, 15232));
+    expect_sink("new value 0", 0, 1'b0, 8);
+    period(block(14'd0 ^ TEST_PATTERN_DOWN_TWO, 1'b0, 1'b1));
+    expect_sink("-2 from 0, wrapped and clamped", 15232, 1'b0, 8);
+    period(coded(0, 15232));
+    period(block(14'd0 ^ ~INVERTED, 1'b0, 1'b1));
+    expect_sink("-1 from 0, wrapped and clamped", 15232, 1'b0, 8);
+
     // transmit
     transmit("no change", 7, 9000, 9000, 1'b1);
     transmit("+1", 7, 9001, 9000, 1'b0);

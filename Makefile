@@ -93,7 +93,7 @@ endef
 
 .PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
   floorplan-fit-bad scan-shift scan-shift-bad xcheck xcheck-bad ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad \
-  jc-increment cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-quick signoff-rtl \
+  jc-increment cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-quick signoff-rtl signoff-extra-rules \
   handoff clock-report clock-report-bad handoff-save check-frozen check-frozen-bad signoff-cnd versions clean
 all: place
 
@@ -438,6 +438,23 @@ signoff-quick: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
 signoff-rtl: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
 	$(call logged,signoff_rtl,signoff run $(SIGNOFF_CONFIG) --only rtl --out build/signoff/$(REVISION_NAME).rtl -j 1)
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff_rtl.log
+
+# the kit's extra rule decks, which the sign-off configuration leaves out as at a release of over 10,000 cells: the
+# drc check alone, on a copy of the configuration written into the build folder with them turned on; about 90
+# minutes on six jobs, and up to 5 GB a job (r18)
+EXTRA_RULES_CONFIG := build/signoff/$(REVISION_NAME).extra_rules.toml
+EXTRA_RULES_JOBS ?= 6
+signoff-extra-rules: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
+	@mkdir -p build/signoff $(LOG_DIR)
+	@{ grep -q '^name = ' $(SIGNOFF_CONFIG) || echo 'name = "$(REVISION_NAME)"'; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(EXTRA_RULES_CONFIG)
+	@grep -q -x 'extra_rules = true' $(EXTRA_RULES_CONFIG) || \
+	  { echo "signoff_extra_rules: $(SIGNOFF_CONFIG) has no line 'extra_rules = false' to turn on"; exit 1; }
+	$(call logged,signoff_extra_rules,signoff run $(EXTRA_RULES_CONFIG) --only drc --out build/signoff/$(REVISION_NAME).extra_rules -j $(EXTRA_RULES_JOBS))
+	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |note: ' $(LOG_DIR)/signoff_extra_rules.log
+	@if grep -q "extra rules were not run" $(LOG_DIR)/signoff_extra_rules.log; then \
+	  echo "signoff_extra_rules: the run left the extra rules out"; exit 1; fi
+	@grep -q '^PASS  drc ' $(LOG_DIR)/signoff_extra_rules.log
 
 # the ΣCnD revision's sign-off, kept apart from the base's: its hand-off views, its sign-off run, the scan shift on its
 # final netlist, the four-state check of its patched RTL, the floorplan check and the frozen checks; every step runs,

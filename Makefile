@@ -440,14 +440,16 @@ signoff-rtl: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
 	@grep -E '^SIGNOFF ' $(LOG_DIR)/signoff_rtl.log
 
 # the kit's extra rule decks, which the sign-off configuration leaves out as at a release of over 10,000 cells: the
-# drc check alone, on a copy of the configuration written into the build folder with them turned on; about 90
-# minutes on six jobs, and up to 5 GB a job (r18)
+# drc check alone, on a copy of the configuration written into the build folder with them turned on and the run
+# named after the revision; about 105 minutes on four jobs with both revisions side by side, and up to 5 GB a
+# job (r18)
 EXTRA_RULES_CONFIG := build/signoff/$(REVISION_NAME).extra_rules.toml
-EXTRA_RULES_JOBS ?= 6
+EXTRA_RULES_JOBS ?= 4
 signoff-extra-rules: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
 	@mkdir -p build/signoff $(LOG_DIR)
-	@{ grep -q '^name = ' $(SIGNOFF_CONFIG) || echo 'name = "$(REVISION_NAME)"'; \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(EXTRA_RULES_CONFIG)
+	@awk -v run='$(REVISION_NAME)' 'BEGIN { print "name = \"" run "\"" } /^\[/ { table = 1 } \
+	  !table && /^name = / { next } /^extra_rules = false$$/ { print "extra_rules = true"; next } { print }' \
+	  $(SIGNOFF_CONFIG) > $(EXTRA_RULES_CONFIG)
 	@grep -q -x 'extra_rules = true' $(EXTRA_RULES_CONFIG) || \
 	  { echo "signoff_extra_rules: $(SIGNOFF_CONFIG) has no line 'extra_rules = false' to turn on"; exit 1; }
 	$(call logged,signoff_extra_rules,signoff run $(EXTRA_RULES_CONFIG) --only drc --out build/signoff/$(REVISION_NAME).extra_rules -j $(EXTRA_RULES_JOBS))

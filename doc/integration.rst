@@ -62,6 +62,11 @@ the netlist and the parasitics are never committed.
      - clock insertion delay and spread at each corner
      - ``flow/clock_report.tcl``
 
+The layout is filled with filler cells only. It has no metal or Activ fill,
+and no run checked the density of its layers (release 1.1 and r18 ran the
+drc check without it). Fill and the density rules are left to the chip's
+fill step, which must cover the block's area too.
+
 The parasitics come from one extraction of the routed database with the
 platform's rules (``IHP_rcx_patterns.rules``). Each corner's file scales its
 capacitance unit (1.12 slow, 1.0 typical, 0.88 fast), which is the method of

@@ -226,4 +226,6 @@ run (``release_1.0.rst``), whose layouts equal those of their records. Row r14
 is the ΣCnD revision, laid out in the base's outline. Rows r16 and r17 give the
 sign-off command's figures from the release run of 1.1 (``release_1.1.rst``),
 in the fixed outline. Record r15 (``r15_mutants.rst``) covers the bench's
-mutant survivors and has no layout.
+mutant survivors and has no layout. Record r18 (``r18_extra_rules.rst``) is
+the sign-off command's drc check with the kit's extra rule decks on the
+layouts of r16 and r17, and has no layout of its own.

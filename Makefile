@@ -93,7 +93,7 @@ endef
 
 .PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
   floorplan-fit-bad scan-shift scan-shift-bad xcheck xcheck-bad ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad \
-  jc-increment cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-quick signoff-rtl signoff-extra-rules \
+  jc-increment cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-quick signoff-rtl signoff-extra-rules check-route-overflow check-route-overflow-bad \
   handoff clock-report clock-report-bad handoff-save check-frozen check-frozen-bad signoff-cnd versions clean
 all: place
 
@@ -369,7 +369,8 @@ FINAL := 9_eco
 signoff: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def $(BUILD_DIR)/$(FINAL).v
 	@failed=0; \
 	for step in handoff feed-points feed-points-bad signoff-main scan-shift xcheck ring-reset cm-check dpll-check jc-increment \
-	    check-floorplan floorplan-fit-bad clock-report-bad mutant-proofs signoff-cnd; do \
+	    check-floorplan floorplan-fit-bad clock-report-bad mutant-proofs check-route-overflow check-route-overflow-bad \
+	    signoff-cnd; do \
 	  if $(MAKE) --no-print-directory $$step PLACED=5_place SCAN_NETLIST=$(BUILD_DIR)/$(FINAL).v; then \
 	    echo "signoff step $$step: passed"; \
 	  else \
@@ -402,6 +403,22 @@ check-frozen-bad: $(BASE_DIR)/$(FINAL).def scripts/check_frozen.py $(BAD_FROZEN)
 	  grep -F -x -- "$$line" $(LOG_DIR)/check_frozen_bad.log || { echo "check_frozen_bad: no line: $$line"; exit 1; }; \
 	done < $(BAD_FROZEN)/expected.txt
 	@rm -f $(BUILD_DIR)/check_frozen_bad/$(FINAL).def
+
+# global routing ends without overflow after repair
+check-route-overflow: $(BUILD_DIR)/7_route.def scripts/check_route_overflow.py
+	python3 scripts/check_route_overflow.py --report $(REPORT_DIR)/7_route.rpt --congestion $(REPORT_DIR)/7_congestion.rpt
+
+# it must fail on the route stage's reports of layout r16, as the flow wrote them, which overflow by 11 tracks on 10
+# gcell edges
+BAD_OVERFLOW := tests/cases/route_overflow_r16
+check-route-overflow-bad: scripts/check_route_overflow.py $(BAD_OVERFLOW)/7_route.rpt $(BAD_OVERFLOW)/7_congestion.rpt \
+    $(BAD_OVERFLOW)/expected.txt
+	@mkdir -p $(LOG_DIR)
+	@if python3 scripts/check_route_overflow.py --report $(BAD_OVERFLOW)/7_route.rpt \
+	    --congestion $(BAD_OVERFLOW)/7_congestion.rpt > $(LOG_DIR)/check_route_overflow_bad.log 2>&1; then \
+	  echo "check_route_overflow_bad: the check passed an overflowing route"; exit 1; \
+	fi
+	@diff $(BAD_OVERFLOW)/expected.txt $(LOG_DIR)/check_route_overflow_bad.log
 
 # the static drop's feed points in the configuration match the routed straps
 feed-points: $(BUILD_DIR)/$(FINAL).def scripts/ir_sources.py
@@ -463,7 +480,7 @@ signoff-extra-rules: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def
 # and any failure fails the target
 CND_DIR := build/$(DESIGN)_cnd
 CND_STEPS := handoff feed-points feed-points-bad signoff-main scan-shift xcheck check-floorplan check-frozen \
-  check-frozen-bad
+  check-frozen-bad check-route-overflow
 signoff-cnd:
 	@$(MAKE) --no-print-directory gds REVISION=cnd
 	@failed=0; \
@@ -478,11 +495,11 @@ signoff-cnd:
 
 # what CI runs: every step is run and counted, and any failure fails the target
 CI_STEPS := bench gpl scan equivalence early check-floorplan check-floorplan-bad floorplan-fit-bad scan-shift scan-shift-bad xcheck xcheck-bad \
-  ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad
+  ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad check-route-overflow-bad
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
-	  if [[ $$placed == no && $$step != bench && $$step != xcheck* && $$step != ring-reset* && $$step != cm-check* && $$step != dpll-check* && $$step != check-floorplan-bad ]]; then \
+	  if [[ $$placed == no && $$step != bench && $$step != xcheck* && $$step != ring-reset* && $$step != cm-check* && $$step != dpll-check* && $$step != check-floorplan-bad && $$step != check-route-overflow-bad ]]; then \
 	    echo "ci step $$step: failed (the flow did not reach global placement)"; \
 	    failed=$$((failed + 1)); \
 	  elif $(MAKE) --no-print-directory $$step PLACED=4_scan; then \

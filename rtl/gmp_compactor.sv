@@ -7,6 +7,7 @@ module gmp_compactor
   input  logic                rst_n,
   input  logic                scan_en,
   input  slot_map_t           map_eff,
+  input  logic                map_change,
   input  logic [CHANNELS-1:0] restart_mask,
   input  logic [7:0]          take_first,
   input  logic [7:0][1:0]     byte_count,
@@ -65,11 +66,27 @@ module gmp_compactor
   // store pointers are cleared with that word, in step with the egress.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_map_q <= '0;
       word_restart_q <= '0;
     end else begin
-      word_map_q <= map_eff;
       word_restart_q <= restart_mask;
+    end
+  end
+
+  // map_eff changes only in the cycle that map_change marks
+  logic map_clk;
+
+  gmp_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_change),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_map_q <= '0;
+    end else begin
+      word_map_q <= map_eff;
     end
   end
 
@@ -107,7 +124,7 @@ module gmp_compactor
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       rank_q <= '0;
       size_q <= '0;

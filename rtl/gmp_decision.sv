@@ -3,6 +3,7 @@ module gmp_decision
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid,
   input  logic        boundary,
   input  logic        restart,
@@ -63,13 +64,23 @@ module gmp_decision
   assign next_second = wrap_second ? less_second : sum_second[13:0];
   assign data_second = wrap_second ? (sum_second < cm_plus_word) : (sum_second < {1'b0, cm_word});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // period constants, clocked only on the boundary word
+  logic period_clk;
+
+  gmp_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (valid && boundary),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       cm <= '0;
       cm_plus <= 15'(PSERVER);
       cm_double <= '0;
       double_less <= -14'(PSERVER);
-    end else if (valid && boundary) begin
+    end else begin
       cm <= cm_next;
       cm_plus <= next_plus;
       cm_double <= cm_double_next;
@@ -77,12 +88,22 @@ module gmp_decision
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // accumulator, clocked on valid words and restarts
+  logic accumulator_clk;
+
+  gmp_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (valid || restart),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
     end else if (restart) begin
       accumulator <= '0;
-    end else if (valid) begin
+    end else begin
       accumulator <= next_second;
     end
   end

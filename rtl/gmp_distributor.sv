@@ -193,18 +193,32 @@ module gmp_distributor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending_q <= '0;
+    end else begin
+      restart_pending_q <= (restart_pending_q & ~{CHANNELS{apply}}) | restart_mask;
+    end
+  end
+
+  // the loop's map, clocked only when the boundary word applies it
+  logic apply_clk;
+
+  gmp_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (apply),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_owned_q <= '0;
       word_owner_q <= '0;
       word_slots_q <= '0;
     end else begin
-      restart_pending_q <= (restart_pending_q & ~{CHANNELS{apply}}) | restart_mask;
-      if (apply) begin
-        word_owned_q <= owned_eff;
-        word_owner_q <= owner_eff;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          for (int slot = 0; slot < 8; slot++) begin
-            word_slots_q[channel][slot] <= owned_eff[slot] && (int'(owner_eff[slot]) == channel);
-          end
+      word_owned_q <= owned_eff;
+      word_owner_q <= owner_eff;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          word_slots_q[channel][slot] <= owned_eff[slot] && (int'(owner_eff[slot]) == channel);
         end
       end
     end
@@ -212,13 +226,23 @@ module gmp_distributor
 
   // decisions
   // The decision takes Cm and 2Cm mod Pserver on the boundary word, so 2Cm is
-  // registered here while the boundary word is still on its way.
+  // registered here while the boundary word is still on its way. tx_cm_cur
+  // changes only at the edge that takes the boundary pulse, so 2Cm is clocked
+  // in the cycle after.
   logic [CHANNELS-1:0][13:0] cm_double_q;
   logic [CHANNELS-1:0]       data_first;
   logic [CHANNELS-1:0]       data_second;
   logic [CHANNELS-1:0][1:0]  data_count;
+  logic                      cm_double_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  gmp_clock_gate u_cm_double_gate (
+    .clk         (clk),
+    .enable      (stage_boundary[2]),
+    .test_enable (scan_en),
+    .gated_clk   (cm_double_clk)
+  );
+
+  always_ff @(posedge cm_double_clk or negedge rst_n) begin
     if (!rst_n) begin
       cm_double_q <= '0;
     end else begin
@@ -247,6 +271,7 @@ module gmp_distributor
     gmp_decision u_decision (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .valid          (decision_valid_q[channel]),
       .boundary       (decision_boundary_q[channel]),
       .restart        (restart_channel[channel]),

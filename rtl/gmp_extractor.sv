@@ -162,6 +162,7 @@ module gmp_extractor
     gmp_decision u_decision (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .valid          (valid_q),
       .boundary       (word_boundary),
       .restart        (1'b0),
@@ -173,8 +174,28 @@ module gmp_extractor
     );
   end
 
-  // bytes each slot takes from the word
-  always_ff @(posedge clk) begin
+  // bytes each slot takes from the word; the data of an idle word is never
+  // taken, so the word registers hold on idle cycles
+  logic word_valid_q;
+  logic word_clk;
+  logic compact_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid_q <= 1'b0;
+    end else begin
+      word_valid_q <= valid_q;
+    end
+  end
+
+  gmp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_data_q <= data_q;
   end
 
@@ -195,7 +216,6 @@ module gmp_extractor
     if (!rst_n) begin
       take_first_q <= '0;
       byte_count_q <= '0;
-      compact_map_q <= '0;
       restart_delay_q <= '0;
       restart_q <= '0;
       boundary_delay_q <= 1'b0;
@@ -203,7 +223,6 @@ module gmp_extractor
     end else begin
       take_first_q <= take_first;
       byte_count_q <= byte_count;
-      compact_map_q <= rx_map_eff;
       restart_delay_q <= restart;
       restart_q <= restart_delay_q;
       boundary_delay_q <= word_boundary;
@@ -211,8 +230,34 @@ module gmp_extractor
     end
   end
 
-  always_ff @(posedge clk) begin
+  gmp_clock_gate u_compact_gate (
+    .clk         (clk),
+    .enable      (word_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (compact_clk)
+  );
+
+  always_ff @(posedge compact_clk) begin
     compact_data_q <= word_data_q;
+  end
+
+  // rx_map_eff changes only at the edge that takes the boundary word, so its
+  // copies are clocked in the cycle after
+  logic map_clk;
+
+  gmp_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (boundary_delay_q),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compact_map_q <= '0;
+    end else begin
+      compact_map_q <= rx_map_eff;
+    end
   end
 
   // residues and the demap store write queue, given the map and restarts a
@@ -224,6 +269,7 @@ module gmp_extractor
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .map_eff          (rx_map_eff),
+    .map_change       (boundary_delay_q),
     .restart_mask     (restart_delay_q),
     .take_first       (take_first_q),
     .byte_count       (byte_count_q),

@@ -5,6 +5,7 @@ module gmp_cm_gen
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [CHANNELS-1:0]       accepted,
   input  logic                      window_close,
   input  logic                      boundary,
@@ -25,20 +26,28 @@ module gmp_cm_gen
   logic [CHANNELS-1:0][12:0] word_count_q;
   logic [CHANNELS-1:0][12:0] window_words_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_count_q <= '0;
-      window_words_q <= '0;
-    end else begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (window_close) begin
-          window_words_q[channel] <= word_count_q[channel];
-          word_count_q[channel] <= {12'b0, accepted[channel]};
-        end else if (accepted[channel] && (word_count_q[channel] != 13'h1fff)) begin
-          word_count_q[channel] <= word_count_q[channel] + 13'd1;
-        end
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_count
+    logic        count_clk;
+    logic [12:0] count_value_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_close || (accepted[channel] && (count_value_q != 13'h1fff))),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_value_q <= '0;
+      end else if (window_close) begin
+        count_value_q <= {12'b0, accepted[channel]};
+      end else begin
+        count_value_q <= count_value_q + 13'd1;
       end
     end
+
+    assign word_count_q[channel] = count_value_q;
   end
 
   // state at the close
@@ -60,12 +69,23 @@ module gmp_cm_gen
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic close_clk;
+
+  gmp_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (window_close),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_words_q <= '0;
       map_q <= '0;
       fill_q <= '0;
       shift_q <= '0;
-    end else if (window_close) begin
+    end else begin
+      window_words_q <= word_count_q;
       map_q <= map_cm;
       shift_q <= fill_shift;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -81,7 +101,6 @@ module gmp_cm_gen
   // earlier windows hold the stuff-only period and the store's first fill, and
   // a rule started on them drops Cm far below the client rate and oscillates.
   // Neither case needs the divider, so both are settled in the close cycle.
-  logic [CHANNELS-1:0][1:0]  nominal_left_q;
   logic [CHANNELS-1:0]       rule_q;
   logic [CHANNELS-1:0][17:0] residual_q;
   logic [CHANNELS-1:0][13:0] computed_q;
@@ -90,40 +109,53 @@ module gmp_cm_gen
   logic [13:0]               divide_cm;
   logic [17:0]               divide_residual;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nominal_left_q <= '0;
-      rule_q <= '0;
-      residual_q <= '0;
-      computed_q <= '0;
-    end else if (window_close) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        rule_q[channel] <= 1'b0;
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_result
+    logic        result_clk;
+    logic [1:0]  nominal_left_q;
+    logic        rule_value_q;
+    logic [17:0] residual_value_q;
+    logic [13:0] computed_value_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_close || (divide_done && (int'(channel_q) == channel))),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nominal_left_q <= '0;
+        rule_value_q <= 1'b0;
+        residual_value_q <= '0;
+        computed_value_q <= '0;
+      end else if (window_close) begin
+        rule_value_q <= 1'b0;
         if (take && start_mask[channel]) begin
-          nominal_left_q[channel] <= 2'd3;
-          computed_q[channel] <= '0;
-          residual_q[channel] <= '0;
+          nominal_left_q <= 2'd3;
+          computed_value_q <= '0;
+          residual_value_q <= '0;
         end else if (!has_slots[channel]) begin
-          nominal_left_q[channel] <= '0;
-          computed_q[channel] <= '0;
-          residual_q[channel] <= '0;
-        end else if (nominal_left_q[channel] != 2'd0) begin
-          nominal_left_q[channel] <= nominal_left_q[channel] - 2'd1;
-          computed_q[channel] <= (nominal_cm[channel] > 14'(PSERVER)) ? 14'(PSERVER) : nominal_cm[channel];
-          residual_q[channel] <= '0;
+          nominal_left_q <= '0;
+          computed_value_q <= '0;
+          residual_value_q <= '0;
+        end else if (nominal_left_q != 2'd0) begin
+          nominal_left_q <= nominal_left_q - 2'd1;
+          computed_value_q <= (nominal_cm[channel] > 14'(PSERVER)) ? 14'(PSERVER) : nominal_cm[channel];
+          residual_value_q <= '0;
         end else begin
-          rule_q[channel] <= 1'b1;
+          rule_value_q <= 1'b1;
         end
-      end
-    end else if (divide_done) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (int'(channel_q) == channel) begin
-          computed_q[channel] <= divide_cm;
-          residual_q[channel] <= divide_residual;
-          rule_q[channel] <= 1'b0;
-        end
+      end else begin
+        computed_value_q <= divide_cm;
+        residual_value_q <= divide_residual;
+        rule_value_q <= 1'b0;
       end
     end
+
+    assign rule_q[channel] = rule_value_q;
+    assign residual_q[channel] = residual_value_q;
+    assign computed_q[channel] = computed_value_q;
   end
 
   // sequencer
@@ -164,6 +196,28 @@ module gmp_cm_gen
   logic [12:0] gathered_words_q;
   logic [5:0]  gathered_fill_q;
   logic [3:0]  slots_q;
+  logic        gather_clk;
+
+  gmp_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (busy_q && !window_close && (step_q == 5'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gathered_residual_q <= '0;
+      gathered_words_q <= '0;
+      gathered_fill_q <= '0;
+      slots_q <= '0;
+    end else begin
+      gathered_residual_q <= residual_now;
+      gathered_words_q <= words_now;
+      gathered_fill_q <= fill_q[lowest_slot];
+      slots_q <= channel_slots;
+    end
+  end
 
   // step 1: (F - 256n) >>> G, F = fill * 16n
   logic signed [6:0]  fill_error;
@@ -202,16 +256,21 @@ module gmp_cm_gen
   logic [17:0] remainder_q;
   logic [17:0] divisor_q;
   logic [12:0] quotient_q;
+  logic        sequencer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked from the close to the end of the pass
+  gmp_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (window_close || busy_q),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       channel_q <= '0;
       step_q <= '0;
-      gathered_residual_q <= '0;
-      gathered_words_q <= '0;
-      gathered_fill_q <= '0;
-      slots_q <= '0;
       error_q <= '0;
       sum_q <= '0;
       over_q <= 1'b0;
@@ -222,14 +281,10 @@ module gmp_cm_gen
       busy_q <= 1'b1;
       channel_q <= '0;
       step_q <= '0;
-    end else if (busy_q) begin
+    end else begin
       step_q <= step_q + 5'd1;
       case (step_q)
         5'd0: begin
-          gathered_residual_q <= residual_now;
-          gathered_words_q <= words_now;
-          gathered_fill_q <= fill_q[lowest_slot];
-          slots_q <= channel_slots;
           if (!channel_rule || (channel_slots == 4'd0)) begin
             step_q <= '0;
             if (int'(channel_q) == CHANNELS - 1) begin
@@ -298,11 +353,20 @@ module gmp_cm_gen
   end
 
   // period boundary
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic boundary_clk;
+
+  gmp_clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_cm_cur <= '0;
       tx_cm_sent <= '0;
-    end else if (boundary) begin
+    end else begin
       tx_cm_cur <= tx_cm_sent;
       tx_cm_sent <= computed_q;
     end

@@ -290,21 +290,40 @@ module gmp_dpll
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_q <= '0;
-      read_request <= '0;
-    end else begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
+  // The gate stays open for one edge after a channel stops, which clears its
+  // phase and request; a stopped channel then holds zero with its clock off.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_nco
+    logic                  nco_clk;
+    logic [PHASE_BITS-1:0] phase_value_q;
+    logic                  request_value_q;
+    logic                  started_last_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (started_q[channel] || started_last_q),
+      .test_enable (scan_en),
+      .gated_clk   (nco_clk)
+    );
+
+    always_ff @(posedge nco_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_value_q <= '0;
+        request_value_q <= 1'b0;
+        started_last_q <= 1'b0;
+      end else begin
+        started_last_q <= started_q[channel];
         if (restart_mask[channel] || !started_q[channel]) begin
-          phase_q[channel] <= '0;
-          read_request[channel] <= 1'b0;
+          phase_value_q <= '0;
+          request_value_q <= 1'b0;
         end else begin
-          phase_q[channel] <= phase_sum[channel][PHASE_BITS-1:0];
-          read_request[channel] <= phase_sum[channel][PHASE_BITS];
+          phase_value_q <= phase_sum[channel][PHASE_BITS-1:0];
+          request_value_q <= phase_sum[channel][PHASE_BITS];
         end
       end
     end
+
+    assign phase_q[channel] = phase_value_q;
+    assign read_request[channel] = request_value_q;
   end
 
 endmodule

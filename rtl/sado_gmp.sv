@@ -201,6 +201,7 @@ module sado_gmp
   ) u_cm_gen (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .accepted      (accepted),
     .window_close  (tx_window_close),
     .boundary      (tx_boundary),

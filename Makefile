@@ -294,11 +294,12 @@ ring-reset-bad: $(RING_RESET_FILES) $(BAD_RING)/edit.sed $(BAD_RING)/expected.tx
 
 # the Cm generator against the Cm rule of the interface specification, with clients that run at full rate above
 # half fill and then slow by 1% or stop, on 1, 2, 4 and 8 slots
-CM_CHECK_FILES := rtl/gmp_pkg.sv rtl/gmp_cm_gen.sv tests/cm_gen_tb.sv
+CELL_MODELS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CM_CHECK_FILES := rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv rtl/gmp_cm_gen.sv tests/cm_gen_tb.sv
 cm-check: $(REPORT_DIR)/cm_check.ok
 $(REPORT_DIR)/cm_check.ok: $(CM_CHECK_FILES) tools/tools.mk
 	@rm -f $@
-	$(call logged,cm_check,$(UNIT_SIM) --top cm_gen_tb $(CM_CHECK_FILES))
+	$(call logged,cm_check,$(UNIT_SIM) --top cm_gen_tb +define+FUNCTIONAL $(CELL_MODELS) $(CM_CHECK_FILES))
 	@grep -E '^(ERROR|channel|cm check: )' $(LOG_DIR)/cm_check.log
 	@grep -q -x 'cm check: PASS' $(LOG_DIR)/cm_check.log
 	@touch $@
@@ -309,7 +310,8 @@ cm-check-bad: $(CM_CHECK_FILES) $(BAD_CM)/old_residual.patch $(BAD_CM)/expected.
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/cm_check_bad
 	@cp rtl/gmp_cm_gen.sv $(BUILD_DIR)/cm_check_bad/gmp_cm_gen.sv
 	@patch --quiet $(BUILD_DIR)/cm_check_bad/gmp_cm_gen.sv $(BAD_CM)/old_residual.patch
-	@if $(UNIT_SIM) --top cm_gen_tb rtl/gmp_pkg.sv $(BUILD_DIR)/cm_check_bad/gmp_cm_gen.sv tests/cm_gen_tb.sv \
+	@if $(UNIT_SIM) --top cm_gen_tb +define+FUNCTIONAL $(CELL_MODELS) rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv \
+	    $(BUILD_DIR)/cm_check_bad/gmp_cm_gen.sv tests/cm_gen_tb.sv \
 	    > $(LOG_DIR)/cm_check_bad.log 2>&1; then \
 	  echo "cm_check_bad: the check passed a generator that winds R up"; exit 1; \
 	fi
@@ -320,8 +322,7 @@ cm-check-bad: $(CM_CHECK_FILES) $(BAD_CM)/old_residual.patch $(BAD_CM)/expected.
 # the revision's byte detector at 0.50001 words a cycle with no data counted: its error follows the NCO's own
 # count within 1 byte; the patched copy comes from the revision's source target
 DPLL_SOURCE = build/$(DESIGN)_cnd/src/rtl
-DPLL_CHECK_FILES = -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(DPLL_SOURCE)/gmp_pkg.sv $(DPLL_SOURCE)/gmp_clock_gate.sv
+DPLL_CHECK_FILES = $(CELL_MODELS) $(DPLL_SOURCE)/gmp_pkg.sv $(DPLL_SOURCE)/gmp_clock_gate.sv
 dpll-check: tests/dpll_detector_tb.sv tools/tools.mk
 	@$(MAKE) --no-print-directory build/$(DESIGN)_cnd/src/sources.mk REVISION=cnd
 	$(call logged,dpll_check,$(UNIT_SIM) --top dpll_detector_tb +define+FUNCTIONAL $(DPLL_CHECK_FILES) \

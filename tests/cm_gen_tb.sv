@@ -21,6 +21,7 @@ module cm_gen_tb;
 
   logic                      clk;
   logic                      rst_n;
+  logic                      scan_en;
   logic [CHANNELS-1:0]       accepted;
   logic                      window_close;
   logic                      boundary;
@@ -38,6 +39,8 @@ module cm_gen_tb;
   gmp_cm_gen #(
     .CHANNELS (CHANNELS)
   ) dut (.*);
+
+  assign scan_en = 1'b0;
 
   initial begin
     clk = 1'b0;

@@ -121,6 +121,7 @@ module gmp_distributor
   ) u_tx_map (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .window_close  (window_close),
     .boundary      (boundary),
     .map_written   (map_written),

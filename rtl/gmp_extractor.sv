@@ -101,6 +101,7 @@ module gmp_extractor
   ) u_rx_map (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .window_close  (word_close),
     .boundary      (word_boundary),
     .map_written   (map_written),

@@ -399,7 +399,6 @@ module gmp_jc_check
         double_q <= '0;
         hunting_q <= 1'b1;
         holding_q <= 1'b0;
-        candidates_q <= '0;
       end else if (clear[index]) begin
         value_q <= '0;
         double_q <= '0;
@@ -410,9 +409,24 @@ module gmp_jc_check
         double_q <= double_mod_pserver(clamped_q);
         hunting_q <= write_hunt_q;
         holding_q <= write_hold_q;
-        if (write_hold_q) begin
-          candidates_q <= write_candidate_q;
-        end
+      end
+    end
+
+    // candidates, written only by a commit that holds
+    logic candidate_clk;
+
+    gmp_clock_gate u_candidate_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (commit[index] && !clear[index] && write_hold_q)),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        candidates_q <= '0;
+      end else begin
+        candidates_q <= write_candidate_q;
       end
     end
 

@@ -152,12 +152,20 @@ module gmp_jc_insert
 
   // the framer takes JC1 of frame f before row 1 of f and JC3 before row 3, so the block of frame f
   // is held from word 714 of frame f-1 to word 713 of frame f
+  logic        jc_clk;
   logic [23:0] jc_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  gmp_clock_gate u_jc_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load),
+    .test_enable (scan_en),
+    .gated_clk   (jc_clk)
+  );
+
+  always_ff @(posedge jc_clk or negedge rst_n) begin
     if (!rst_n) begin
       jc_q <= '0;
-    end else if (load) begin
+    end else begin
       jc_q <= code_highest_q ? {code_q, crc8_jc(code_q)} : 24'd0;
     end
   end

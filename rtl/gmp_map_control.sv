@@ -5,6 +5,7 @@ module gmp_map_control
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                window_close,
   input  logic                boundary,
   input  slot_map_t           map_written,
@@ -65,25 +66,61 @@ module gmp_map_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      map_taken <= '0;
       taken <= 1'b0;
     end else if (take) begin
-      map_taken <= map_clean;
       taken <= 1'b1;
     end else if (boundary) begin
       taken <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // map registers
+  logic taken_clk;
+  logic eff_clk;
+  logic next_clk;
+
+  gmp_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  gmp_clock_gate u_eff_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (scan_en),
+    .gated_clk   (eff_clk)
+  );
+
+  gmp_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (boundary && taken),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge taken_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_taken <= '0;
+    end else begin
+      map_taken <= map_clean;
+    end
+  end
+
+  always_ff @(posedge eff_clk or negedge rst_n) begin
     if (!rst_n) begin
       map_eff <= '0;
-      map_next <= '0;
-    end else if (boundary) begin
+    end else begin
       map_eff <= map_next;
-      if (taken) begin
-        map_next <= map_taken;
-      end
+    end
+  end
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_next <= '0;
+    end else begin
+      map_next <= map_taken;
     end
   end
 

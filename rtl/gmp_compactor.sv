@@ -381,15 +381,19 @@ module gmp_compactor
   assign write_enable = write_enable_q;
   assign write_address = {write_slot_q, write_index_q};
 
-  // the granted half is not written again before the cycle after the grant
+  // the granted half is not written again before the cycle after the grant;
+  // each slot's half is taken beside its residue, then each lane picks a slot
+  logic [7:0][15:0][7:0] half_data;
+
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      half_data[slot] = write_half_q ? residue_q[slot][1] : residue_q[slot][0];
+    end
     write_data = '0;
     for (int index = 0; index < 16; index++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int half = 0; half < 2; half++) begin
-          if (write_source_q[index] == 3'(slot) && write_half_q == 1'(half)) begin
-            write_data[8*index +: 8] = write_data[8*index +: 8] | residue_q[slot][half][index];
-          end
+        if (write_source_q[index] == 3'(slot)) begin
+          write_data[8*index +: 8] = write_data[8*index +: 8] | half_data[slot][index];
         end
       end
     end

@@ -13,8 +13,7 @@ module gmp_demap_prefetch
   output logic [7:0][5:0]        demap_read_ptr,
   output logic [7:0][5:0]        consumed_ptr,
   output logic [7:0]             head_staged,
-  output logic [7:0]             head_index,
-  output logic [7:0][1:0][127:0] staging
+  output logic [7:0][127:0]      head_data
 );
 
   localparam int RETURN_STAGES = 4;
@@ -171,14 +170,12 @@ module gmp_demap_prefetch
     end
   end
 
-  // head entry of each slot
+  // head entry of each slot, taken beside its staging
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       head_staged[slot] = staged_q[slot][head_index_q[slot]];
+      head_data[slot] = staging_q[slot][head_index_q[slot]];
     end
   end
-
-  assign head_index = head_index_q;
-  assign staging = staging_q;
 
 endmodule

@@ -26,8 +26,7 @@ module gmp_egress
   logic [7:0]                release_entry;
   logic [7:0][5:0]           consumed_ptr;
   logic [7:0]                head_staged;
-  logic [7:0]                head_index;
-  logic [7:0][1:0][127:0]    staging;
+  logic [7:0][127:0]         head_data;
   logic [7:0][2:0]           rank;
   logic [CHANNELS-1:0][3:0]  size;
   logic [CHANNELS-1:0][7:0]  member;
@@ -116,8 +115,7 @@ module gmp_egress
     .demap_read_ptr  (demap_read_ptr),
     .consumed_ptr    (consumed_ptr),
     .head_staged     (head_staged),
-    .head_index      (head_index),
-    .staging         (staging)
+    .head_data       (head_data)
   );
 
   // rank of each slot, slot count, lowest and highest slot of each channel
@@ -289,10 +287,8 @@ module gmp_egress
   always_comb begin
     gathered = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (gather_select_q[slot] && (head_index[slot] == 1'(entry))) begin
-          gathered = gathered | staging[slot][entry];
-        end
+      if (gather_select_q[slot]) begin
+        gathered = gathered | head_data[slot];
       end
     end
   end

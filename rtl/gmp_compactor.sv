@@ -54,7 +54,6 @@ module gmp_compactor
   logic                write_enable_q;
   logic [2:0]          write_slot_q;
   logic                write_half_q;
-  logic [15:0][2:0]    write_source_q;
   logic [4:0]          write_index_q;
   logic [7:0][15:0][7:0]      lane_byte;
   logic [7:0][1:0][15:0]      byte_enable;
@@ -315,85 +314,30 @@ module gmp_compactor
   // never reaches the macro in the same cycle as the write
   assign demap_write_ptr = published_q;
 
-  // The entry of the slot of rank r holds word r of its channel's set of n
-  // words, so the egress reads one entry a word. Lane i of word r is stream
-  // byte 16r + ((i - rotate) mod 16) of the set, which lies in lane i of the
-  // member whose rank is that byte's index mod n. The members fill their
-  // residues in step, so the set sits in the same half of each.
-  function automatic logic [63:0][15:0][2:0] source_ranks();
-    logic [63:0][15:0][2:0] ranks;
-    ranks = '0;
-    for (int count = 1; count <= 8; count++) begin
-      for (int word = 0; word < count; word++) begin
-        int rotate;
-        case (count)
-          2, 4, 8: rotate = word;
-          6:       rotate = (word >= 3) ? 1 : 0;
-          default: rotate = 0;
-        endcase
-        for (int index = 0; index < 16; index++) begin
-          ranks[8 * (count - 1) + word][index] = 3'((16 * word + ((index - rotate + 16) % 16)) % count);
-        end
-      end
-    end
-    return ranks;
-  endfunction
-
-  localparam logic [63:0][15:0][2:0] SOURCE_RANK = source_ranks();
-
-  logic [2:0]       grant_rank;
-  logic [3:0]       grant_size;
-  logic [2:0]       grant_owner;
-  logic [7:0][2:0]  slot_of_rank;
-  logic [15:0][2:0] grant_source;
-
-  always_comb begin
-    grant_rank = rank_q[grant_slot];
-    grant_size = size_q[grant_slot];
-    grant_owner = owner[grant_slot];
-    slot_of_rank = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (enabled[slot] && owner[slot] == grant_owner) begin
-        slot_of_rank[rank_q[slot]] = 3'(slot);
-      end
-    end
-    for (int index = 0; index < 16; index++) begin
-      grant_source[index] = slot_of_rank[SOURCE_RANK[{grant_size[2:0] - 3'd1, grant_rank}][index]];
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
       write_slot_q <= '0;
       write_half_q <= 1'b0;
       write_index_q <= '0;
-      write_source_q <= '0;
     end else begin
       write_enable_q <= grant_any;
       write_slot_q <= grant_slot;
       write_half_q <= read_half_q[grant_slot];
       write_index_q <= write_pointer_q[grant_slot][4:0];
-      write_source_q <= grant_source;
     end
   end
 
   assign write_enable = write_enable_q;
   assign write_address = {write_slot_q, write_index_q};
 
-  // the granted half is not written again before the cycle after the grant;
-  // each slot's half is taken beside its residue, then each lane picks a slot
-  logic [7:0][15:0][7:0] half_data;
-
+  // the granted half is not written again before the cycle after the grant
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      half_data[slot] = write_half_q ? residue_q[slot][1] : residue_q[slot][0];
-    end
     write_data = '0;
-    for (int index = 0; index < 16; index++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (write_source_q[index] == 3'(slot)) begin
-          write_data[8*index +: 8] = write_data[8*index +: 8] | half_data[slot][index];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (write_slot_q == 3'(slot) && write_half_q == 1'(half)) begin
+          write_data = write_data | residue_q[slot][half];
         end
       end
     end

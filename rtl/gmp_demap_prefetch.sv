@@ -12,17 +12,17 @@ module gmp_demap_prefetch
   output logic [7:0]             read_address,
   output logic [7:0][5:0]        demap_read_ptr,
   output logic [7:0][5:0]        consumed_ptr,
-  output logic [7:0]             head_staged,
-  output logic [7:0][127:0]      head_data
+  output logic [7:0][2:0]        staged,
+  output logic [7:0][2:0][127:0] staging
 );
 
   localparam int RETURN_STAGES = 4;
 
   logic [7:0][5:0]        read_pointer_q;
   logic [7:0][5:0]        consumed_q;
-  logic [7:0]             load_index_q;
-  logic [7:0]             head_index_q;
-  logic [7:0][1:0]        staged_q;
+  logic [7:0][1:0]        load_index_q;
+  logic [7:0][1:0]        head_index_q;
+  logic [7:0][2:0]        staged_q;
   logic [7:0]             request;
   logic [7:0]             grant;
   logic                   grant_any;
@@ -31,19 +31,21 @@ module gmp_demap_prefetch
   logic [7:0]             read_address_q;
   logic [RETURN_STAGES-1:0]           tag_valid_q;
   logic [RETURN_STAGES-1:0][2:0]      tag_slot_q;
-  logic [RETURN_STAGES-1:0]           tag_entry_q;
+  logic [RETURN_STAGES-1:0][1:0]      tag_entry_q;
   logic                   arrival;
-  logic [7:0][1:0]        load;
-  logic [7:0][1:0]        entry_clk;
-  logic [7:0][1:0][127:0] staging_q;
+  logic [7:0][2:0]        load;
+  logic [7:0][2:0]        entry_clk;
+  logic [7:0][2:0][127:0] staging_q;
 
-  // a slot reads while the store holds an entry and staging has a free one;
-  // each entry holds one client word, so a slot gives one word in n of its
-  // channel and two entries cover the read latency
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // a slot reads while the store holds an entry and staging has a free one
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       request[slot] = (demap_write_ptr[slot] != read_pointer_q[slot])
-          && ((read_pointer_q[slot] - consumed_q[slot]) < 6'd2)
+          && ((read_pointer_q[slot] - consumed_q[slot]) < 6'd3)
           && !slot_clear[slot];
     end
   end
@@ -103,9 +105,9 @@ module gmp_demap_prefetch
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int entry = 0; entry < 2; entry++) begin
+      for (int entry = 0; entry < 3; entry++) begin
         load[slot][entry] = arrival && (tag_slot_q[RETURN_STAGES-1] == 3'(slot))
-            && (tag_entry_q[RETURN_STAGES-1] == 1'(entry));
+            && (tag_entry_q[RETURN_STAGES-1] == 2'(entry));
       end
     end
   end
@@ -129,16 +131,16 @@ module gmp_demap_prefetch
         end else begin
           if (grant[slot]) begin
             read_pointer_q[slot] <= read_pointer_q[slot] + 6'd1;
-            load_index_q[slot] <= !load_index_q[slot];
+            load_index_q[slot] <= next_entry(load_index_q[slot]);
           end
           if (release_entry[slot]) begin
             consumed_q[slot] <= consumed_q[slot] + 6'd1;
-            head_index_q[slot] <= !head_index_q[slot];
+            head_index_q[slot] <= next_entry(head_index_q[slot]);
           end
-          for (int entry = 0; entry < 2; entry++) begin
+          for (int entry = 0; entry < 3; entry++) begin
             if (load[slot][entry]) begin
               staged_q[slot][entry] <= 1'b1;
-            end else if (release_entry[slot] && head_index_q[slot] == 1'(entry)) begin
+            end else if (release_entry[slot] && head_index_q[slot] == 2'(entry)) begin
               staged_q[slot][entry] <= 1'b0;
             end
           end
@@ -149,10 +151,11 @@ module gmp_demap_prefetch
 
   assign demap_read_ptr = read_pointer_q;
   assign consumed_ptr = consumed_q;
+  assign staged = staged_q;
 
   // staging entries, one clock gate each
   for (genvar slot = 0; slot < SLOTS; slot++) begin : staging_slot
-    for (genvar entry = 0; entry < 2; entry++) begin : staging_entry
+    for (genvar entry = 0; entry < 3; entry++) begin : staging_entry
       gmp_clock_gate u_gate (
         .clk         (clk),
         .enable      (load[slot][entry]),
@@ -170,12 +173,6 @@ module gmp_demap_prefetch
     end
   end
 
-  // head entry of each slot, taken beside its staging
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      head_staged[slot] = staged_q[slot][head_index_q[slot]];
-      head_data[slot] = staging_q[slot][head_index_q[slot]];
-    end
-  end
+  assign staging = staging_q;
 
 endmodule

@@ -25,20 +25,19 @@ module gmp_egress
   logic [7:0]                slot_clear;
   logic [7:0]                release_entry;
   logic [7:0][5:0]           consumed_ptr;
-  logic [7:0]                head_staged;
-  logic [7:0][127:0]         head_data;
+  logic [7:0][2:0]           staged;
+  logic [7:0][2:0][127:0]    staging;
   logic [7:0][2:0]           rank;
   logic [CHANNELS-1:0][3:0]  size;
   logic [CHANNELS-1:0][7:0]  member;
   logic [CHANNELS-1:0][2:0]  lowest;
-  logic [CHANNELS-1:0][2:0]  highest;
   logic [7:0][2:0]           rank_q;
   logic [CHANNELS-1:0][3:0]  size_q;
   logic [CHANNELS-1:0][7:0]  member_q;
   logic [CHANNELS-1:0][2:0]  lowest_q;
-  logic [CHANNELS-1:0][2:0]  highest_q;
   logic [CHANNELS-1:0][1:0]  pending_q;
   logic [CHANNELS-1:0][2:0]  transfer_q;
+  logic [CHANNELS-1:0][1:0]  head_q;
   logic [CHANNELS-1:0][9:0]  fill_q;
   logic [CHANNELS-1:0]       ready;
   logic [CHANNELS-1:0]       request;
@@ -51,13 +50,20 @@ module gmp_egress
   logic [2:0]                gather_chan_q;
   logic [2:0]                gather_transfer_q;
   logic [3:0]                gather_size_q;
-  logic [7:0]                gather_select_q;
+  logic [1:0]                gather_head_q;
+  logic                      gather_last_q;
+  logic [7:0]                gather_member_q;
   logic [2:0]                grant_chan;
   logic [2:0]                grant_transfer;
   logic [3:0]                grant_size;
-  logic [7:0]                grant_select;
+  logic [1:0]                grant_head;
+  logic                      grant_last;
+  logic [7:0]                grant_member;
   logic                      gather_restart;
   logic [2:0]                gather_rotate;
+  logic [7:0][127:0]         current;
+  logic [15:0][3:0]          lane_offset;
+  logic [15:0][2:0]          lane_source;
   logic [15:0][7:0]          gathered;
   logic                      gathered_clk;
   logic                      word_valid_q;
@@ -77,7 +83,6 @@ module gmp_egress
   logic                      skid_clk;
   logic [CHANNELS-1:0]       fill_select_q;
   logic [2:0]                fill_slot;
-  logic [2:0]                fill_last_slot;
   logic [3:0]                fill_size;
   logic [2:0]                fill_transfer;
   logic [5:0]                fill_entries;
@@ -114,11 +119,11 @@ module gmp_egress
     .read_address    (read_address),
     .demap_read_ptr  (demap_read_ptr),
     .consumed_ptr    (consumed_ptr),
-    .head_staged     (head_staged),
-    .head_data       (head_data)
+    .staged          (staged),
+    .staging         (staging)
   );
 
-  // rank of each slot, slot count, lowest and highest slot of each channel
+  // rank of each slot, slot count and lowest slot of each channel
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       rank[slot] = '0;
@@ -132,15 +137,11 @@ module gmp_egress
       size[channel] = '0;
       member[channel] = '0;
       lowest[channel] = '0;
-      highest[channel] = '0;
       for (int slot = SLOTS - 1; slot >= 0; slot--) begin
         if (map_eff[slot] == {1'b1, 3'(channel)}) begin
           size[channel] = size[channel] + 4'd1;
           member[channel][slot] = 1'b1;
           lowest[channel] = 3'(slot);
-          if (size[channel] == 4'd1) begin
-            highest[channel] = 3'(slot);
-          end
         end
       end
     end
@@ -152,31 +153,31 @@ module gmp_egress
       size_q <= '0;
       member_q <= '0;
       lowest_q <= '0;
-      highest_q <= '0;
     end else begin
       rank_q <= rank;
       size_q <= size;
       member_q <= member;
       lowest_q <= lowest;
-      highest_q <= highest;
     end
   end
 
-  // word t of a channel's set is the head entry of its slot of rank t; the
-  // channel is served when it holds a read and that entry is staged
-  logic [CHANNELS-1:0][7:0] next_slot;
+  function automatic logic entry_staged(input logic [2:0] flags, input logic [1:0] entry);
+    case (entry)
+      2'd1:    return flags[1];
+      2'd2:    return flags[2];
+      default: return flags[0];
+    endcase
+  endfunction
 
+  // a channel is served when it holds a read and every slot has its entry staged
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      ready[channel] = 1'b0;
+      ready[channel] = (pending_q[channel] != 2'd0) && (size_q[channel] != 4'd0)
+          && !restart_mask[channel];
       for (int slot = 0; slot < SLOTS; slot++) begin
-        next_slot[channel][slot] = member_q[channel][slot] && (rank_q[slot] == transfer_q[channel]);
-        if (next_slot[channel][slot] && head_staged[slot]) begin
-          ready[channel] = 1'b1;
+        if (member_q[channel][slot] && !entry_staged(staged[slot], head_q[channel])) begin
+          ready[channel] = 1'b0;
         end
-      end
-      if ((pending_q[channel] == 2'd0) || (size_q[channel] == 4'd0) || restart_mask[channel]) begin
-        ready[channel] = 1'b0;
       end
       last[channel] = ({1'b0, transfer_q[channel]} + 4'd1 == size_q[channel]);
     end
@@ -199,13 +200,17 @@ module gmp_egress
     grant_chan = '0;
     grant_transfer = '0;
     grant_size = '0;
-    grant_select = '0;
+    grant_head = '0;
+    grant_last = 1'b0;
+    grant_member = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (grant[channel]) begin
         grant_chan = 3'(channel);
         grant_transfer = transfer_q[channel];
         grant_size = size_q[channel];
-        grant_select = next_slot[channel];
+        grant_head = head_q[channel];
+        grant_last = last[channel];
+        grant_member = member_q[channel];
       end
     end
   end
@@ -223,6 +228,7 @@ module gmp_egress
     if (!rst_n) begin
       pending_q <= '0;
       transfer_q <= '0;
+      head_q <= '0;
       demap_empty_event <= '0;
     end else begin
       demap_empty_event <= skip;
@@ -230,10 +236,14 @@ module gmp_egress
         if (restart_mask[channel]) begin
           pending_q[channel] <= '0;
           transfer_q[channel] <= '0;
+          head_q[channel] <= '0;
         end else begin
           pending_q[channel] <= pending_q[channel] + 2'(accept[channel]) - 2'(grant[channel]);
           if (grant[channel]) begin
             transfer_q[channel] <= last[channel] ? 3'd0 : transfer_q[channel] + 3'd1;
+            if (last[channel]) begin
+              head_q[channel] <= (head_q[channel] == 2'd2) ? 2'd0 : head_q[channel] + 2'd1;
+            end
           end
         end
       end
@@ -256,26 +266,45 @@ module gmp_egress
       gather_chan_q <= '0;
       gather_transfer_q <= '0;
       gather_size_q <= '0;
-      gather_select_q <= '0;
+      gather_head_q <= '0;
+      gather_last_q <= 1'b0;
+      gather_member_q <= '0;
     end else if (advance) begin
       gather_valid_q <= (grant != '0);
       gather_chan_q <= grant_chan;
       gather_transfer_q <= grant_transfer;
       gather_size_q <= grant_size;
-      gather_select_q <= grant_select;
+      gather_head_q <= grant_head;
+      gather_last_q <= grant_last;
+      gather_member_q <= grant_member;
     end else if (gather_restart) begin
       gather_valid_q <= 1'b0;
+      gather_last_q <= 1'b0;
     end
   end
 
-  // an entry is released once its word is gathered
+  // the entries of a set are released once its last word is gathered
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      release_entry[slot] = advance && gather_valid_q && gather_select_q[slot];
+      release_entry[slot] = advance && gather_valid_q && gather_last_q && gather_member_q[slot];
     end
   end
 
-  // the entry holds the word with lane i at stream byte 16t + ((i - rotate) mod 16)
+  // lane i of word t holds stream byte 16t + ((i - rotate) mod 16); its rank is
+  // that byte's index mod the slot count
+  function automatic logic [2:0] lane_rank(input logic [6:0] position, input logic [3:0] slot_count);
+    case (slot_count)
+      4'd2:    return 3'(position[0]);
+      4'd3:    return 3'(position % 7'd3);
+      4'd4:    return 3'(position[1:0]);
+      4'd5:    return 3'(position % 7'd5);
+      4'd6:    return 3'(position % 7'd6);
+      4'd7:    return 3'(position % 7'd7);
+      4'd8:    return position[2:0];
+      default: return 3'd0;
+    endcase
+  endfunction
+
   always_comb begin
     case (gather_size_q)
       4'd2, 4'd4, 4'd8: gather_rotate = gather_transfer_q;
@@ -285,10 +314,24 @@ module gmp_egress
   end
 
   always_comb begin
-    gathered = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (gather_select_q[slot]) begin
-        gathered = gathered | head_data[slot];
+      case (gather_head_q)
+        2'd1:    current[slot] = staging[slot][1];
+        2'd2:    current[slot] = staging[slot][2];
+        default: current[slot] = staging[slot][0];
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_offset[lane] = 4'(lane) - {1'b0, gather_rotate};
+      lane_source[lane] = lane_rank({gather_transfer_q, lane_offset[lane]}, gather_size_q);
+      gathered[lane] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (gather_member_q[slot] && rank_q[slot] == lane_source[lane]) begin
+          gathered[lane] = gathered[lane] | current[slot][8*lane +: 8];
+        end
       end
     end
   end
@@ -370,27 +413,23 @@ module gmp_egress
   assign client_out_chan = out_chan_q;
   assign client_out_data = out_data_q;
 
-  // fill in client words, one channel a cycle: sets in store and staging,
-  // counted as the lowest slot's entries less those of the highest slot, which
-  // gives the last word of a set, times the slot count, less the words already
-  // sent. The select is one-hot so that it never names a channel past the
-  // contexts.
+  // fill in client words, one channel a cycle: entries of the lowest slot in
+  // store and staging, times the slot count, less the words already sent. The
+  // select is one-hot so that it never names a channel past the contexts.
   always_comb begin
     fill_slot = '0;
-    fill_last_slot = '0;
     fill_size = '0;
     fill_transfer = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (fill_select_q[channel]) begin
         fill_slot = lowest_q[channel];
-        fill_last_slot = highest_q[channel];
         fill_size = size_q[channel];
         fill_transfer = transfer_q[channel];
       end
     end
   end
 
-  assign fill_entries = slot_clear[fill_slot] ? 6'd0 : demap_write_ptr[fill_slot] - consumed_ptr[fill_last_slot];
+  assign fill_entries = slot_clear[fill_slot] ? 6'd0 : demap_write_ptr[fill_slot] - consumed_ptr[fill_slot];
   assign fill_value = 10'(fill_size) * 10'(fill_entries) - 10'(fill_transfer);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module gmp_decision
   input  logic        valid,
   input  logic        boundary,
   input  logic        restart,
+  input  logic        next_load,
   input  logic [13:0] cm_next,
   input  logic [13:0] cm_double_next,
   output logic        d0,
@@ -36,10 +37,20 @@ module gmp_decision
   logic        data_second;
 
   // constants of the next period, taken one cycle ahead; the caller holds cm_next for many cycles before a boundary
-  always_ff @(posedge clk or negedge rst_n) begin
+  // and marks with next_load the cycles after either input changes, so the reset values follow from inputs at 0
+  logic next_clk;
+
+  gmp_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_plus <= '0;
-      next_double_less <= '0;
+      next_plus <= 15'(PSERVER);
+      next_double_less <= -14'(PSERVER);
     end else begin
       next_plus <= {1'b0, cm_next} + 15'(PSERVER);
       next_double_less <= cm_double_next - 14'(PSERVER);

@@ -276,6 +276,7 @@ module gmp_distributor
       .valid          (decision_valid_q[channel]),
       .boundary       (decision_boundary_q[channel]),
       .restart        (restart_channel[channel]),
+      .next_load      (stage_boundary[2] || stage_boundary[3]),
       .cm_next        (tx_cm_cur[channel]),
       .cm_double_next (cm_double_q[channel]),
       .d0             (data_first[channel]),

@@ -45,6 +45,7 @@ module gmp_extractor
   logic [CHANNELS-1:0]       restart;
   logic [CHANNELS-1:0][13:0] cm_next;
   logic [CHANNELS-1:0][13:0] cm_double_next;
+  logic [CHANNELS-1:0]       next_changed;
   logic [CHANNELS-1:0]       data_first;
   logic [CHANNELS-1:0][1:0]  data_count;
   logic [9:0]                word_count_q;
@@ -153,6 +154,7 @@ module gmp_extractor
     .cm_next        (cm_next),
     .cm_double_next (cm_double_next),
     .hunt           (jc_hunt),
+    .next_changed   (next_changed),
     .jc_error_event (jc_error_event)
   );
 
@@ -167,6 +169,7 @@ module gmp_extractor
       .valid          (valid_q),
       .boundary       (word_boundary),
       .restart        (1'b0),
+      .next_load      (next_changed[channel]),
       .cm_next        (cm_next[channel]),
       .cm_double_next (cm_double_next[channel]),
       .d0             (data_first[channel]),

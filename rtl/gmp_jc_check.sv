@@ -17,6 +17,7 @@ module gmp_jc_check
   output logic [CHANNELS-1:0][13:0] cm_next,
   output logic [CHANNELS-1:0][13:0] cm_double_next,
   output logic [CHANNELS-1:0]       hunt,
+  output logic [CHANNELS-1:0]       next_changed,
   output logic [CHANNELS-1:0]       jc_error_event
 );
 
@@ -436,6 +437,19 @@ module gmp_jc_check
     assign held[index] = holding_q;
     assign candidate[index] = candidates_q;
   end
+
+  // channels whose next Cm changed at the last edge
+  logic [CHANNELS-1:0] changed_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      changed_q <= '0;
+    end else begin
+      changed_q <= commit | clear;
+    end
+  end
+
+  assign next_changed = changed_q;
 
   // the received value applies from the multiframe boundary
   gmp_clock_gate u_cur_gate (

@@ -19,9 +19,9 @@ module gmp_demap_prefetch
   localparam int RETURN_STAGES = 4;
 
   logic [7:0][5:0]        read_pointer_q;
-  logic [7:0][5:0]        consumed_q;
+  logic [7:0][5:0]        consumed;
   logic [7:0][1:0]        load_index_q;
-  logic [7:0][1:0]        head_index_q;
+  logic [7:0][1:0]        head_index;
   logic [7:0][2:0]        staged_q;
   logic [7:0]             request;
   logic [7:0]             grant;
@@ -45,7 +45,7 @@ module gmp_demap_prefetch
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       request[slot] = (demap_write_ptr[slot] != read_pointer_q[slot])
-          && ((read_pointer_q[slot] - consumed_q[slot]) < 6'd3)
+          && ((read_pointer_q[slot] - consumed[slot]) < 6'd3)
           && !slot_clear[slot];
     end
   end
@@ -116,31 +116,23 @@ module gmp_demap_prefetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
-      consumed_q <= '0;
       load_index_q <= '0;
-      head_index_q <= '0;
       staged_q <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_clear[slot]) begin
           read_pointer_q[slot] <= '0;
-          consumed_q[slot] <= '0;
           load_index_q[slot] <= '0;
-          head_index_q[slot] <= '0;
           staged_q[slot] <= '0;
         end else begin
           if (grant[slot]) begin
             read_pointer_q[slot] <= read_pointer_q[slot] + 6'd1;
             load_index_q[slot] <= next_entry(load_index_q[slot]);
           end
-          if (release_entry[slot]) begin
-            consumed_q[slot] <= consumed_q[slot] + 6'd1;
-            head_index_q[slot] <= next_entry(head_index_q[slot]);
-          end
           for (int entry = 0; entry < 3; entry++) begin
             if (load[slot][entry]) begin
               staged_q[slot][entry] <= 1'b1;
-            end else if (release_entry[slot] && head_index_q[slot] == 2'(entry)) begin
+            end else if (release_entry[slot] && head_index[slot] == 2'(entry)) begin
               staged_q[slot][entry] <= 1'b0;
             end
           end
@@ -149,8 +141,38 @@ module gmp_demap_prefetch
     end
   end
 
+  // consumed entries, clocked on a release or a clear
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : consumed_slot
+    logic       release_clk;
+    logic [5:0] consumed_q;
+    logic [1:0] head_index_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_clear[slot] || release_entry[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (release_clk)
+    );
+
+    always_ff @(posedge release_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        consumed_q <= '0;
+        head_index_q <= '0;
+      end else if (slot_clear[slot]) begin
+        consumed_q <= '0;
+        head_index_q <= '0;
+      end else begin
+        consumed_q <= consumed_q + 6'd1;
+        head_index_q <= next_entry(head_index_q);
+      end
+    end
+
+    assign consumed[slot] = consumed_q;
+    assign head_index[slot] = head_index_q;
+  end
+
   assign demap_read_ptr = read_pointer_q;
-  assign consumed_ptr = consumed_q;
+  assign consumed_ptr = consumed;
   assign staged = staged_q;
 
   // staging entries, one clock gate each

@@ -378,6 +378,7 @@ module gmp_distributor
   gmp_map_prefetch u_prefetch (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .active        (word_owned_q),
     .hold          (hold_slot),
     .restart       (restart_slot),

@@ -35,10 +35,11 @@ module gmp_egress
   logic [CHANNELS-1:0][3:0]  size_q;
   logic [CHANNELS-1:0][7:0]  member_q;
   logic [CHANNELS-1:0][2:0]  lowest_q;
+  logic                      map_clk;
   logic [CHANNELS-1:0][1:0]  pending_q;
   logic [CHANNELS-1:0][2:0]  transfer_q;
   logic [CHANNELS-1:0][1:0]  head_q;
-  logic [CHANNELS-1:0][9:0]  fill_q;
+  logic [CHANNELS-1:0][9:0]  fill;
   logic [CHANNELS-1:0]       ready;
   logic [CHANNELS-1:0]       request;
   logic [CHANNELS-1:0]       grant;
@@ -53,6 +54,7 @@ module gmp_egress
   logic [1:0]                gather_head_q;
   logic                      gather_last_q;
   logic [7:0]                gather_member_q;
+  logic                      gather_clk;
   logic [2:0]                grant_chan;
   logic [2:0]                grant_transfer;
   logic [3:0]                grant_size;
@@ -147,7 +149,17 @@ module gmp_egress
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The map reaches this block in the cycle of its restart pulse, and a
+  // restart comes with every change of the map, so the copies are clocked
+  // only then.
+  gmp_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (restart_mask != '0),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       rank_q <= '0;
       size_q <= '0;
@@ -219,7 +231,7 @@ module gmp_egress
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       skip[channel] = read_request[channel]
-          && ((pending_q[channel] == 2'd3) || (fill_q[channel] <= 10'(pending_q[channel])));
+          && ((pending_q[channel] == 2'd3) || (fill[channel] <= 10'(pending_q[channel])));
       accept[channel] = read_request[channel] && !skip[channel];
     end
   end
@@ -263,23 +275,36 @@ module gmp_egress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_valid_q <= 1'b0;
+      gather_last_q <= 1'b0;
+    end else if (advance) begin
+      gather_valid_q <= (grant != '0);
+      gather_last_q <= grant_last;
+    end else if (gather_restart) begin
+      gather_valid_q <= 1'b0;
+      gather_last_q <= 1'b0;
+    end
+  end
+
+  gmp_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gather_chan_q <= '0;
       gather_transfer_q <= '0;
       gather_size_q <= '0;
       gather_head_q <= '0;
-      gather_last_q <= 1'b0;
       gather_member_q <= '0;
-    end else if (advance) begin
-      gather_valid_q <= (grant != '0);
+    end else begin
       gather_chan_q <= grant_chan;
       gather_transfer_q <= grant_transfer;
       gather_size_q <= grant_size;
       gather_head_q <= grant_head;
-      gather_last_q <= grant_last;
       gather_member_q <= grant_member;
-    end else if (gather_restart) begin
-      gather_valid_q <= 1'b0;
-      gather_last_q <= 1'b0;
     end
   end
 
@@ -435,20 +460,35 @@ module gmp_egress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_select_q <= CHANNELS'(1);
-      fill_q <= '0;
     end else begin
       fill_select_q <= {fill_select_q[CHANNELS-2:0], fill_select_q[CHANNELS-1]};
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (fill_select_q[channel]) begin
-          fill_q[channel] <= fill_value;
-        end
-        if (restart_mask[channel]) begin
-          fill_q[channel] <= '0;
-        end
-      end
     end
   end
 
-  assign demap_fill = fill_q;
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_fill
+    logic       fill_clk;
+    logic [9:0] fill_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_select_q[channel] || restart_mask[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_q <= '0;
+      end else if (restart_mask[channel]) begin
+        fill_q <= '0;
+      end else begin
+        fill_q <= fill_value;
+      end
+    end
+
+    assign fill[channel] = fill_q;
+  end
+
+  assign demap_fill = fill;
 
 endmodule

@@ -38,7 +38,16 @@ module gmp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic input_clk;
+
+  gmp_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (client_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_data_q <= client_in_data;
   end
 
@@ -71,17 +80,46 @@ module gmp_ingress
   logic [7:0][2:0]          rank_q;
   logic [CHANNELS-1:0][7:0] channel_slots_q;
   logic [CHANNELS-1:0][3:0] channel_count_q;
+  logic [7:0][3:0]          offset_q;
+  logic [CHANNELS-1:0]      restart_q;
+  logic [CHANNELS-1:0]      restart_late_q;
+  logic                     map_clk;
+  logic                     decode_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The map changes only at a boundary that restarts a channel, and the new
+  // map reaches map_eff a cycle after the restart pulse. The copy is clocked
+  // on restart_q and its decode a cycle later on restart_late_q.
+  gmp_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (restart_q != '0),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       map_q <= '0;
+    end else begin
+      map_q <= map_eff;
+    end
+  end
+
+  gmp_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (restart_late_q != '0),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
       owned_q <= '0;
       owner_q <= '0;
       rank_q <= '0;
       channel_slots_q <= '0;
       channel_count_q <= '0;
+      offset_q <= '0;
     end else begin
-      map_q <= map_eff;
       owned_q <= owned_now;
       owner_q <= owner_now;
       rank_q <= rank_now;
@@ -94,14 +132,13 @@ module gmp_ingress
           end
         end
       end
+      offset_q <= offset_now;
     end
   end
 
   // per-channel views indexed by any tag
-  logic [CHANNELS-1:0]      restart_q;
-  logic [CHANNELS-1:0]      restart_late_q;
-  logic [CHANNELS-1:0][2:0] phase_q;
-  logic [CHANNELS-1:0][3:0] row_q;
+  logic [CHANNELS-1:0][2:0] channel_phase;
+  logic [CHANNELS-1:0][3:0] channel_row;
   logic [7:0]               late8;
   logic [7:0]               restarting8;
   logic [7:0][3:0]          channel_count8;
@@ -118,8 +155,8 @@ module gmp_ingress
       late8[channel] = restart_late_q[channel];
       restarting8[channel] = restart_mask[channel] || restart_q[channel] || restart_late_q[channel];
       channel_count8[channel] = channel_count_q[channel];
-      phase8[channel] = phase_q[channel];
-      row8[channel] = row_q[channel];
+      phase8[channel] = channel_phase[channel];
+      row8[channel] = channel_row[channel];
     end
   end
 
@@ -154,6 +191,7 @@ module gmp_ingress
   // The channel keeps phase = T mod n and row = T/n mod 16 for its T bytes so
   // far. Word byte b then has rank (phase + b) mod n and residue position
   // offset(rank) + row + (phase + b)/n.
+  logic            word_ready;
   logic            accept;
   logic [3:0]      word_slots;
   logic [2:0]      word_phase;
@@ -167,7 +205,8 @@ module gmp_ingress
   logic [7:0]      hit;
   logic [7:0][4:0] length;
 
-  assign accept = input_valid_q && input_ready_q[input_channel_q] && !restarting8[input_channel_q];
+  assign word_ready = input_valid_q && input_ready_q[input_channel_q];
+  assign accept = word_ready && !restarting8[input_channel_q];
   assign word_slots = channel_count8[input_channel_q];
   assign word_phase = phase8[input_channel_q];
   assign word_row = row8[input_channel_q];
@@ -233,81 +272,145 @@ module gmp_ingress
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q <= '0;
-      row_q <= '0;
       accepted <= '0;
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (restart_late_q[channel]) begin
-          phase_q[channel] <= '0;
-          row_q[channel] <= '0;
-        end else if (accept && (int'(input_channel_q) == channel)) begin
-          phase_q[channel] <= phase_next;
-          row_q[channel] <= row_next;
-        end
         accepted[channel] <= accept && (int'(input_channel_q) == channel);
       end
     end
+  end
+
+  // Phase and row move only on the channel's accepted words. The gate takes
+  // the restart terms by channel rather than through the tag, which keeps the
+  // enable early.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    logic       take_word;
+    logic       channel_clk;
+    logic [2:0] phase_q;
+    logic [3:0] row_q;
+
+    assign take_word = word_ready && (int'(input_channel_q) == channel)
+                    && !restart_mask[channel] && !restart_q[channel];
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (restart_late_q[channel] || take_word),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_q <= '0;
+        row_q <= '0;
+      end else if (restart_late_q[channel]) begin
+        phase_q <= '0;
+        row_q <= '0;
+      end else begin
+        phase_q <= phase_next;
+        row_q <= row_next;
+      end
+    end
+
+    assign channel_phase[channel] = phase_q;
+    assign channel_row[channel] = row_q;
   end
 
   // slot positions and write pointers
   // A restarted slot takes its new offset one cycle after the reset, from a
   // register, which keeps the map decode off this path. No word reaches the
   // slot before then.
-  logic [7:0][3:0] position_q;
-  logic [7:0][3:0] offset_q;
+  logic [7:0][3:0] slot_position;
   logic [7:0]      reload_q;
-  logic [7:0][5:0] write_ptr_q;
+  logic [7:0][5:0] write_ptr;
   logic [7:0]      complete;
+  logic [7:0]      stage_hit_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position_q <= '0;
-      offset_q <= '0;
       reload_q <= '0;
-      write_ptr_q <= '0;
     end else begin
-      offset_q <= offset_now;
       reload_q <= slot_reset;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_reset[slot]) begin
-          write_ptr_q[slot] <= '0;
-        end else begin
-          write_ptr_q[slot] <= write_ptr_q[slot] + {5'b0, complete[slot]};
-        end
-        if (reload_q[slot]) begin
-          position_q[slot] <= offset_q[slot];
-        end else if (hit[slot]) begin
-          position_q[slot] <= position_q[slot] + length[slot][3:0];
-        end
-      end
     end
   end
 
-  assign map_write_ptr = write_ptr_q;
+  // A slot's position and pointer change only on a reload, a hit, a
+  // completion or a restart. The enable takes each from the registers ahead
+  // of it to stay short, so it is somewhat wider than needed.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_position
+    logic       slot_clk;
+    logic [3:0] position_q;
+    logic [5:0] write_ptr_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reload_q[slot] || stage_hit_q[slot] || (restart_late_q != '0)
+                    || (word_ready && owned_q[slot] && (owner_q[slot] == input_channel_q))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= '0;
+        write_ptr_q <= '0;
+      end else begin
+        if (slot_reset[slot]) begin
+          write_ptr_q <= '0;
+        end else begin
+          write_ptr_q <= write_ptr_q + {5'b0, complete[slot]};
+        end
+        if (reload_q[slot]) begin
+          position_q <= offset_q[slot];
+        end else if (hit[slot]) begin
+          position_q <= position_q + length[slot][3:0];
+        end
+      end
+    end
+
+    assign slot_position[slot] = position_q;
+    assign write_ptr[slot] = write_ptr_q;
+  end
+
+  assign map_write_ptr = write_ptr;
 
   // deal stage registers
-  logic [7:0]       stage_hit_q;
+  // Everything past stage_hit_q is read only for a slot hit in the stage, so
+  // the rest of the stage is clocked only for a word that can be taken.
   logic [7:0][4:0]  stage_length_q;
   logic [7:0][3:0]  stage_position_q;
   logic [15:0][3:0] stage_destination_q;
   logic [127:0]     stage_data_q;
+  logic             stage_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_hit_q <= '0;
+    end else begin
+      stage_hit_q <= hit;
+    end
+  end
+
+  gmp_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (word_ready),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage_length_q <= '0;
       stage_position_q <= '0;
       stage_destination_q <= '0;
     end else begin
-      stage_hit_q <= hit;
       stage_length_q <= length;
-      stage_position_q <= position_q;
+      stage_position_q <= slot_position;
       stage_destination_q <= destination;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     stage_data_q <= input_data_q;
   end
 
@@ -397,8 +500,18 @@ module gmp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_address <= {finished_slot, write_ptr_q[finished_slot][4:0]};
+  // the store reads the address and data only with write_enable
+  logic write_clk;
+
+  gmp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stage_hit_q != '0),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {finished_slot, write_ptr[finished_slot][4:0]};
     write_data <= entry;
   end
 
@@ -412,7 +525,7 @@ module gmp_ingress
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [5:0] fill;
-      fill = write_ptr_q[slot] - map_read_ptr[slot];
+      fill = write_ptr[slot] - map_read_ptr[slot];
       fill_ok[slot] = fill <= 6'(ENTRIES_PER_SLOT - 8);
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -435,7 +548,7 @@ module gmp_ingress
     else $error("two slots completed an entry on one word");
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (complete[slot]) begin
-        assert (6'(write_ptr_q[slot] - map_read_ptr[slot]) <= 6'(ENTRIES_PER_SLOT - 2))
+        assert (6'(write_ptr[slot] - map_read_ptr[slot]) <= 6'(ENTRIES_PER_SLOT - 2))
         else $error("slot %0d written with its region full", slot);
       end
     end

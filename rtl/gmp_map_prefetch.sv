@@ -1,6 +1,7 @@
 module gmp_map_prefetch (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [7:0]      active,
   input  logic [7:0]      hold,
   input  logic [7:0]      restart,
@@ -13,8 +14,8 @@ module gmp_map_prefetch (
 );
 
   logic [2:0]      turn_q;
-  logic [7:0][1:0] credit_q;
-  logic [7:0][5:0] read_ptr_q;
+  logic [7:0][1:0] credit;
+  logic [7:0][5:0] read_ptr;
   logic [7:0]      issue;
 
   // slots take turns at the read port, so each gets one entry in eight
@@ -23,30 +24,50 @@ module gmp_map_prefetch (
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       issue[slot] = (turn_q == 3'(slot)) && active[slot] && !hold[slot] && !restart[slot]
-                 && (credit_q[slot] != 2'd0) && (map_write_ptr[slot] != read_ptr_q[slot]);
+                 && (credit[slot] != 2'd0) && (map_write_ptr[slot] != read_ptr[slot]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_q <= '0;
-      credit_q <= {8{2'd3}};
-      read_ptr_q <= '0;
     end else begin
       turn_q <= turn_q + 3'd1;
-      for (int slot = 0; slot < 8; slot++) begin
-        if (restart[slot]) begin
-          credit_q[slot] <= 2'd3;
-          read_ptr_q[slot] <= '0;
-        end else begin
-          credit_q[slot] <= credit_q[slot] + {1'b0, release_entry[slot]} - {1'b0, issue[slot]};
-          read_ptr_q[slot] <= read_ptr_q[slot] + {5'b0, issue[slot]};
-        end
-      end
     end
   end
 
-  assign map_read_ptr = read_ptr_q;
+  // a slot issues only in its turn, so its credit and pointer are clocked
+  // then and on a release or a restart
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic       slot_clk;
+    logic [1:0] credit_q;
+    logic [5:0] read_ptr_q;
+
+    gmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (restart[slot] || release_entry[slot] || (turn_q == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_q <= 2'd3;
+        read_ptr_q <= '0;
+      end else if (restart[slot]) begin
+        credit_q <= 2'd3;
+        read_ptr_q <= '0;
+      end else begin
+        credit_q <= credit_q + {1'b0, release_entry[slot]} - {1'b0, issue[slot]};
+        read_ptr_q <= read_ptr_q + {5'b0, issue[slot]};
+      end
+    end
+
+    assign credit[slot] = credit_q;
+    assign read_ptr[slot] = read_ptr_q;
+  end
+
+  assign map_read_ptr = read_ptr;
 
   // read port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +79,7 @@ module gmp_map_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    read_address <= {turn_q, read_ptr_q[turn_q][4:0]};
+    read_address <= {turn_q, read_ptr[turn_q][4:0]};
   end
 
   // the store answers three cycles after the request; a restart drops the

@@ -1,8 +1,8 @@
 diff --git a/rtl/gmp_cm_gen.sv b/rtl/gmp_cm_gen.sv
-index 8f1175a..08568ab 100644
+index 7182fe7..5f9e29a 100644
 --- a/rtl/gmp_cm_gen.sv
 +++ b/rtl/gmp_cm_gen.sv
-@@ -17,7 +17,9 @@ module gmp_cm_gen
+@@ -18,7 +18,9 @@ module gmp_cm_gen
    input  logic [3:0]                fill_shift,
    output logic [CHANNELS-1:0][13:0] tx_cm_cur,
    output logic [CHANNELS-1:0][13:0] tx_cm_sent,
@@ -13,7 +13,7 @@ index 8f1175a..08568ab 100644
  );
  
    // accepted words in the count window, at most 952n drained plus the
-@@ -311,4 +313,28 @@ module gmp_cm_gen
+@@ -375,4 +377,28 @@ module gmp_cm_gen
    // the next period's sent Cm, complete about 160 cycles after the window close
    assign tx_cm_following = computed_q;
  
@@ -21,11 +21,11 @@ index 8f1175a..08568ab 100644
 +  logic [CHANNELS-1:0][2:0] cnd_cur_q;
 +  logic [CHANNELS-1:0][2:0] cnd_sent_q;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge boundary_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      cnd_cur_q <= '0;
 +      cnd_sent_q <= '0;
-+    end else if (boundary) begin
++    end else begin
 +      cnd_cur_q <= cnd_sent_q;
 +      for (int channel = 0; channel < CHANNELS; channel++) begin
 +        cnd_sent_q[channel] <= residual_q[channel][2:0];
@@ -43,10 +43,10 @@ index 8f1175a..08568ab 100644
 +
  endmodule
 diff --git a/rtl/gmp_compactor.sv b/rtl/gmp_compactor.sv
-index 3c71015..1bd51eb 100644
+index bff3115..2458646 100644
 --- a/rtl/gmp_compactor.sv
 +++ b/rtl/gmp_compactor.sv
-@@ -16,7 +16,8 @@ module gmp_compactor
+@@ -17,7 +17,8 @@ module gmp_compactor
    output logic [7:0]          write_address,
    output logic [127:0]        write_data,
    output logic [7:0][5:0]     demap_write_ptr,
@@ -56,7 +56,7 @@ index 3c71015..1bd51eb 100644
  );
  
    slot_map_t           word_map_q;
-@@ -171,6 +172,32 @@ module gmp_compactor
+@@ -188,6 +189,32 @@ module gmp_compactor
      end
    end
  
@@ -90,7 +90,7 @@ index 3c71015..1bd51eb 100644
    // the egress reads every client word with one slot select per lane
    function automatic logic [3:0] lane(input logic [2:0] slot_rank, input logic [3:0] slot_size,
 diff --git a/rtl/gmp_distributor.sv b/rtl/gmp_distributor.sv
-index 44f364a..5d7d70b 100644
+index 1f81bcf..bcb593d 100644
 --- a/rtl/gmp_distributor.sv
 +++ b/rtl/gmp_distributor.sv
 @@ -17,6 +17,7 @@ module gmp_distributor
@@ -101,7 +101,7 @@ index 44f364a..5d7d70b 100644
    input  logic [7:0][5:0]           map_write_ptr,
    output logic [7:0][5:0]           map_read_ptr,
    output logic                      read_enable,
-@@ -426,6 +427,7 @@ module gmp_distributor
+@@ -454,6 +455,7 @@ module gmp_distributor
      .cm_current    (tx_cm_cur),
      .coding_enable (coding_enable),
      .pattern       (pattern),
@@ -110,7 +110,7 @@ index 44f364a..5d7d70b 100644
    );
  
 diff --git a/rtl/gmp_dpll.sv b/rtl/gmp_dpll.sv
-index 3f9f0cb..dff4a89 100644
+index 3923b4d..292a33a 100644
 --- a/rtl/gmp_dpll.sv
 +++ b/rtl/gmp_dpll.sv
 @@ -10,15 +10,18 @@ module gmp_dpll
@@ -294,7 +294,7 @@ index 3f9f0cb..dff4a89 100644
    always_comb begin
      for (int channel = 0; channel < CHANNELS; channel++) begin
 diff --git a/rtl/gmp_extractor.sv b/rtl/gmp_extractor.sv
-index c2ede55..a1964e1 100644
+index e79234b..5571807 100644
 --- a/rtl/gmp_extractor.sv
 +++ b/rtl/gmp_extractor.sv
 @@ -25,14 +25,17 @@ module gmp_extractor
@@ -317,7 +317,7 @@ index c2ede55..a1964e1 100644
    logic [2:0]                frame_count_q;
    logic                      aligned_q;
    logic [2:0]                frame_index;
-@@ -77,7 +80,7 @@ module gmp_extractor
+@@ -78,7 +81,7 @@ module gmp_extractor
  
    always_ff @(posedge clk) begin
      data_q <= line_rx_data;
@@ -326,18 +326,20 @@ index c2ede55..a1964e1 100644
    end
  
    // frame index within the multiframe, known from the first multiframe strobe
-@@ -152,7 +155,9 @@ module gmp_extractor
+@@ -154,8 +157,10 @@ module gmp_extractor
      .cm_next        (cm_next),
      .cm_double_next (cm_double_next),
      .hunt           (jc_hunt),
+-    .next_changed   (next_changed),
 -    .jc_error_event (jc_error_event)
++    .next_changed    (next_changed),
 +    .jc_error_event  (jc_error_event),
 +    .cnd_cur         (rx_cnd_cur),
 +    .cnd_error_event (cnd_error_event)
    );
  
    // data or stuff for both halves, per channel. A restart falls on a multiframe
-@@ -233,7 +238,8 @@ module gmp_extractor
+@@ -283,7 +288,8 @@ module gmp_extractor
      .write_address    (write_address),
      .write_data       (write_data),
      .demap_write_ptr  (demap_write_ptr),
@@ -348,7 +350,7 @@ index c2ede55..a1964e1 100644
  
    // the egress and clock recovery see the map and restarts in step with the compactor
 diff --git a/rtl/gmp_jc_check.sv b/rtl/gmp_jc_check.sv
-index 0ce9de0..235211f 100644
+index 2ffa6c6..78884c3 100644
 --- a/rtl/gmp_jc_check.sv
 +++ b/rtl/gmp_jc_check.sv
 @@ -8,7 +8,7 @@ module gmp_jc_check
@@ -360,10 +362,10 @@ index 0ce9de0..235211f 100644
    input  slot_map_t                 map_next,
    input  logic                      boundary,
    input  logic [CHANNELS-1:0]       start_mask,
-@@ -17,7 +17,9 @@ module gmp_jc_check
-   output logic [CHANNELS-1:0][13:0] cm_next,
+@@ -18,7 +18,9 @@ module gmp_jc_check
    output logic [CHANNELS-1:0][13:0] cm_double_next,
    output logic [CHANNELS-1:0]       hunt,
+   output logic [CHANNELS-1:0]       next_changed,
 -  output logic [CHANNELS-1:0]       jc_error_event
 +  output logic [CHANNELS-1:0]       jc_error_event,
 +  output logic [CHANNELS-1:0][2:0]  cnd_cur,
@@ -371,7 +373,7 @@ index 0ce9de0..235211f 100644
  );
  
    localparam logic [2:0] STEP_NONE = 3'b000;
-@@ -76,11 +78,49 @@ module gmp_jc_check
+@@ -77,11 +79,49 @@ module gmp_jc_check
        block_q <= '0;
        syndrome_q <= '0;
      end else begin
@@ -423,7 +425,7 @@ index 0ce9de0..235211f 100644
    // only the frame of the channel's highest slot carries its block
    assign channel = map_next[frame_index][2:0];
    assign check = jc_word && highest[frame_index];
-@@ -89,24 +129,26 @@ module gmp_jc_check
+@@ -90,24 +130,26 @@ module gmp_jc_check
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        jc_error_event <= '0;
@@ -459,7 +461,7 @@ index 0ce9de0..235211f 100644
  
    always_comb begin
      next_by_channel = '0;
-@@ -439,4 +481,45 @@ module gmp_jc_check
+@@ -467,4 +509,45 @@ module gmp_jc_check
      end
    end
  
@@ -506,7 +508,7 @@ index 0ce9de0..235211f 100644
 +
  endmodule
 diff --git a/rtl/gmp_jc_insert.sv b/rtl/gmp_jc_insert.sv
-index 4337440..dccd002 100644
+index 286c460..30105d7 100644
 --- a/rtl/gmp_jc_insert.sv
 +++ b/rtl/gmp_jc_insert.sv
 @@ -14,6 +14,7 @@ module gmp_jc_insert
@@ -584,7 +586,7 @@ index 4337440..dccd002 100644
  
    assign changed = change_q != 15'd0;
  
-@@ -144,21 +155,30 @@ module gmp_jc_insert
+@@ -144,16 +155,25 @@ module gmp_jc_insert
      if (!rst_n) begin
        code_highest_q <= 1'b0;
        code_q <= '0;
@@ -605,19 +607,22 @@ index 4337440..dccd002 100644
 +
    // the framer takes JC1 of frame f before row 1 of f and JC3 before row 3, so the block of frame f
    // is held from word 714 of frame f-1 to word 713 of frame f
+   logic        jc_clk;
 -  logic [23:0] jc_q;
 +  logic [47:0] jc_q;
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   gmp_clock_gate u_jc_gate (
+     .clk         (clk),
+@@ -166,7 +186,7 @@ module gmp_jc_insert
      if (!rst_n) begin
        jc_q <= '0;
-     end else if (load) begin
+     end else begin
 -      jc_q <= code_highest_q ? {code_q, crc8_jc(code_q)} : 24'd0;
 +      jc_q <= code_highest_q ? {code_q, crc8_jc(code_q), 8'h00, jc5, jc6} : 48'd0;
      end
    end
  
-@@ -166,7 +186,7 @@ module gmp_jc_insert
+@@ -174,7 +194,7 @@ module gmp_jc_insert
      if (!rst_n) begin
        overhead <= '0;
      end else if (word_valid) begin
@@ -762,7 +767,7 @@ index df221ec..830ef33 100644
 +
  endmodule
 diff --git a/rtl/sado_gmp.sv b/rtl/sado_gmp.sv
-index b90e619..19aef8b 100644
+index 746a8e0..3aa4644 100644
 --- a/rtl/sado_gmp.sv
 +++ b/rtl/sado_gmp.sv
 @@ -106,6 +106,11 @@ module sado_gmp
@@ -797,7 +802,7 @@ index b90e619..19aef8b 100644
      .map_written       (map_written),
      .nominal_cm        (nominal_cm),
      .fill_shift        (fill_shift),
-@@ -213,7 +222,9 @@ module sado_gmp
+@@ -214,7 +223,9 @@ module sado_gmp
      .fill_shift    (fill_shift),
      .tx_cm_cur       (tx_cm_cur),
      .tx_cm_sent      (tx_cm_sent),
@@ -808,7 +813,7 @@ index b90e619..19aef8b 100644
    );
  
    gmp_store u_map_store (
-@@ -244,6 +255,7 @@ module sado_gmp
+@@ -246,6 +257,7 @@ module sado_gmp
      .tx_cm_following (tx_cm_following),
      .coding_enable   (coding_enable),
      .pattern         (pattern),
@@ -816,7 +821,7 @@ index b90e619..19aef8b 100644
      .map_write_ptr   (map_write_ptr),
      .map_read_ptr    (map_read_ptr),
      .read_enable     (map_read_enable),
-@@ -287,7 +299,10 @@ module sado_gmp
+@@ -289,7 +301,10 @@ module sado_gmp
      .map_pending      (rx_map_pending),
      .jc_hunt          (jc_hunt),
      .jc_error_event   (jc_error_event),
@@ -828,7 +833,7 @@ index b90e619..19aef8b 100644
    );
  
    gmp_store u_demap_store (
-@@ -311,6 +326,9 @@ module sado_gmp
+@@ -314,6 +329,9 @@ module sado_gmp
      .map_eff      (rx_map_eff),
      .restart_mask (rx_restart_mask),
      .demap_fill   (demap_fill),

@@ -1,7 +1,6 @@
 module gmp_store (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [7:0]   write_address,
   input  logic [127:0] write_data,
@@ -18,44 +17,20 @@ module gmp_store (
   logic [3:0][7:0]  read_address_q;
   logic [3:0][31:0] macro_data;
   logic [3:0][31:0] read_data_q;
-  logic             read_valid_q;
-  logic             write_clk;
-  logic             address_clk;
-  logic             data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q <= '0;
       read_enable_q <= '0;
-      read_valid_q <= 1'b0;
     end else begin
       write_enable_q <= {4{write_enable}};
       read_enable_q <= {4{read_enable}};
-      read_valid_q <= read_enable_q[0];
     end
   end
 
-  // the macros read address and data only with their enables
-  gmp_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_enable),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     write_address_q <= {4{write_address}};
     write_data_q <= write_data;
-  end
-
-  gmp_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (read_enable),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
     read_address_q <= {4{read_address}};
   end
 
@@ -208,16 +183,8 @@ module gmp_store (
     .B_BIST_BM   (32'd0)
   );
 
-  // The macro output holds between reads, so the read data register is
-  // clocked only in the cycle after a read, when the output is new.
-  gmp_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (read_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // the macro output holds between reads, so the register loads every cycle
+  always_ff @(posedge clk) begin
     read_data_q <= macro_data;
   end
 

@@ -220,7 +220,6 @@ module sado_gmp
   gmp_store u_map_store (
     .clk           (clk),
     .rst_n         (rst_core_n),
-    .scan_en       (scan_en),
     .write_enable  (map_write_enable),
     .write_address (map_write_address),
     .write_data    (map_write_data),
@@ -295,7 +294,6 @@ module sado_gmp
   gmp_store u_demap_store (
     .clk           (clk),
     .rst_n         (rst_core_n),
-    .scan_en       (scan_en),
     .write_enable  (demap_write_enable),
     .write_address (demap_write_address),
     .write_data    (demap_write_data),

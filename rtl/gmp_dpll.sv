@@ -7,7 +7,7 @@ module gmp_dpll
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic [CHANNELS-1:0][13:0] rx_cm_cur,
-  input  slot_map_t                 map_eff,
+  input  logic [CHANNELS-1:0][3:0]  map_sizes,
   input  logic [CHANNELS-1:0]       restart_mask,
   input  logic [CHANNELS-1:0][9:0]  demap_fill,
   input  logic [3:0]                kp_shift,
@@ -99,11 +99,7 @@ module gmp_dpll
       if (select_q[channel]) begin
         select_cm = rx_cm_cur[channel];
         select_fill = demap_fill[channel];
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (map_eff[slot] == {1'b1, 3'(channel)}) begin
-            size = size + 4'd1;
-          end
-        end
+        size = map_sizes[channel];
       end
     end
   end

@@ -20,6 +20,7 @@ module gmp_extractor
   output logic [7:0][5:0]           demap_write_ptr,
   output logic [CHANNELS-1:0][13:0] rx_cm_cur,
   output slot_map_t                 map_eff,
+  output logic [CHANNELS-1:0][3:0]  map_sizes,
   output logic [CHANNELS-1:0]       restart_mask,
   output logic                      boundary,
   output logic                      map_pending,
@@ -256,11 +257,29 @@ module gmp_extractor
     .gated_clk   (map_clk)
   );
 
+  // each channel's slot count in the same map, counted ahead of the register
+  // so that clock recovery takes it without the count
+  logic [CHANNELS-1:0][3:0] map_sizes_now;
+  logic [CHANNELS-1:0][3:0] map_sizes_q;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      map_sizes_now[channel] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (rx_map_eff[slot] == {1'b1, 3'(channel)}) begin
+          map_sizes_now[channel] = map_sizes_now[channel] + 4'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       compact_map_q <= '0;
+      map_sizes_q <= '0;
     end else begin
       compact_map_q <= rx_map_eff;
+      map_sizes_q <= map_sizes_now;
     end
   end
 
@@ -288,6 +307,7 @@ module gmp_extractor
 
   // the egress and clock recovery see the map and restarts in step with the compactor
   assign map_eff = compact_map_q;
+  assign map_sizes = map_sizes_q;
   assign restart_mask = restart_q;
   assign boundary = boundary_q;
 

@@ -86,6 +86,7 @@ module sado_gmp
   logic [7:0][5:0]           map_read_ptr;
 
   slot_map_t                 rx_map_eff;
+  logic [CHANNELS-1:0][3:0]  rx_map_sizes;
   logic [CHANNELS-1:0]       rx_restart_mask;
   logic                      rx_map_pending;
   logic [CHANNELS-1:0][13:0] rx_cm_cur;
@@ -283,6 +284,7 @@ module sado_gmp
     .demap_write_ptr  (demap_write_ptr),
     .rx_cm_cur        (rx_cm_cur),
     .map_eff          (rx_map_eff),
+    .map_sizes        (rx_map_sizes),
     .restart_mask     (rx_restart_mask),
     .boundary         (),
     .map_pending      (rx_map_pending),
@@ -309,7 +311,7 @@ module sado_gmp
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
     .rx_cm_cur    (rx_cm_cur),
-    .map_eff      (rx_map_eff),
+    .map_sizes    (rx_map_sizes),
     .restart_mask (rx_restart_mask),
     .demap_fill   (demap_fill),
     .kp_shift     (kp_shift),

@@ -110,11 +110,11 @@ index 1f81bcf..bcb593d 100644
    );
  
 diff --git a/rtl/gmp_dpll.sv b/rtl/gmp_dpll.sv
-index 3923b4d..292a33a 100644
+index 4ee5be2..93c1556 100644
 --- a/rtl/gmp_dpll.sv
 +++ b/rtl/gmp_dpll.sv
 @@ -10,15 +10,18 @@ module gmp_dpll
-   input  slot_map_t                 map_eff,
+   input  logic [CHANNELS-1:0][3:0]  map_sizes,
    input  logic [CHANNELS-1:0]       restart_mask,
    input  logic [CHANNELS-1:0][9:0]  demap_fill,
 +  input  logic [CHANNELS-1:0][1:0]  taken_words,
@@ -155,7 +155,7 @@ index 3923b4d..292a33a 100644
  
    // one channel a cycle, round robin. The select is one-hot so that it never
    // names a channel past the contexts, as a 3-bit count could.
-@@ -178,7 +194,7 @@ module gmp_dpll
+@@ -174,7 +190,7 @@ module gmp_dpll
    // feed-forward rounded up, proportional and integral terms
    assign rate_sum = scale_product_q + (scale_product_q >> 24) + 35'd1023;
    assign forward = (PHASE_BITS + 1)'(rate_sum >> 10);
@@ -164,7 +164,7 @@ index 3923b4d..292a33a 100644
    assign integral_term = (32'($signed(scale_integral)) <<< INTEGRAL_BASE) >>> ki_shift;
    assign correction_sum = 33'(proportional) + 33'(integral_term);
  
-@@ -191,6 +207,7 @@ module gmp_dpll
+@@ -187,6 +203,7 @@ module gmp_dpll
        filter_error_q <= '0;
        filter_size_q <= '0;
        filter_dry_q <= 1'b0;
@@ -172,7 +172,7 @@ index 3923b4d..292a33a 100644
      end else begin
        filter_valid_q <= scale_valid_q && (restart_mask & scale_select_q) == '0;
        filter_select_q <= scale_select_q;
-@@ -199,6 +216,7 @@ module gmp_dpll
+@@ -195,6 +212,7 @@ module gmp_dpll
        filter_error_q <= scale_error_q;
        filter_size_q <= scale_size_q;
        filter_dry_q <= scale_dry_q;
@@ -180,7 +180,7 @@ index 3923b4d..292a33a 100644
      end
    end
  
-@@ -223,10 +241,10 @@ module gmp_dpll
+@@ -219,10 +237,10 @@ module gmp_dpll
    // the integrator stops where it would drive the rate further into a limit
    assign integral_sign = filter_integral[INTEGRAL_BITS-1];
    assign integral_sum = $signed({integral_sign, filter_integral})
@@ -193,7 +193,7 @@ index 3923b4d..292a33a 100644
        integral_next = filter_integral;
      end else if (integral_sum > (INTEGRAL_BITS + 1)'(INTEGRAL_CEILING)) begin
        integral_next = INTEGRAL_CEILING;
-@@ -283,6 +301,99 @@ module gmp_dpll
+@@ -279,6 +297,86 @@ module gmp_dpll
      assign started_q[channel] = started_value_q;
    end
  
@@ -201,24 +201,11 @@ index 3923b4d..292a33a 100644
 +  // dropped request and 16 out for each request. The request register lags
 +  // the phase by one edge, so the fraction is taken from a copy of the phase
 +  // that lags with it, and fill and fraction read in one cycle always agree.
-+  logic [CHANNELS-1:0][3:0] channel_size;
-+
-+  always_comb begin
-+    for (int channel = 0; channel < CHANNELS; channel++) begin
-+      channel_size[channel] = '0;
-+      for (int slot = 0; slot < SLOTS; slot++) begin
-+        if (map_eff[slot] == {1'b1, 3'(channel)}) begin
-+          channel_size[channel] = channel_size[channel] + 4'd1;
-+        end
-+      end
-+    end
-+  end
-+
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      channel_size_q <= '0;
 +    end else begin
-+      channel_size_q <= channel_size;
++      channel_size_q <= map_sizes;
 +    end
 +  end
 +
@@ -294,10 +281,10 @@ index 3923b4d..292a33a 100644
    always_comb begin
      for (int channel = 0; channel < CHANNELS; channel++) begin
 diff --git a/rtl/gmp_extractor.sv b/rtl/gmp_extractor.sv
-index e79234b..5571807 100644
+index d734a99..1d22890 100644
 --- a/rtl/gmp_extractor.sv
 +++ b/rtl/gmp_extractor.sv
-@@ -25,14 +25,17 @@ module gmp_extractor
+@@ -26,14 +26,17 @@ module gmp_extractor
    output logic                      map_pending,
    output logic [CHANNELS-1:0]       jc_hunt,
    output logic [CHANNELS-1:0]       jc_error_event,
@@ -317,7 +304,7 @@ index e79234b..5571807 100644
    logic [2:0]                frame_count_q;
    logic                      aligned_q;
    logic [2:0]                frame_index;
-@@ -78,7 +81,7 @@ module gmp_extractor
+@@ -79,7 +82,7 @@ module gmp_extractor
  
    always_ff @(posedge clk) begin
      data_q <= line_rx_data;
@@ -326,7 +313,7 @@ index e79234b..5571807 100644
    end
  
    // frame index within the multiframe, known from the first multiframe strobe
-@@ -154,8 +157,10 @@ module gmp_extractor
+@@ -155,8 +158,10 @@ module gmp_extractor
      .cm_next        (cm_next),
      .cm_double_next (cm_double_next),
      .hunt           (jc_hunt),
@@ -339,7 +326,7 @@ index e79234b..5571807 100644
    );
  
    // data or stuff for both halves, per channel. A restart falls on a multiframe
-@@ -283,7 +288,8 @@ module gmp_extractor
+@@ -302,7 +307,8 @@ module gmp_extractor
      .write_address    (write_address),
      .write_data       (write_data),
      .demap_write_ptr  (demap_write_ptr),
@@ -767,10 +754,10 @@ index df221ec..830ef33 100644
 +
  endmodule
 diff --git a/rtl/sado_gmp.sv b/rtl/sado_gmp.sv
-index 746a8e0..3aa4644 100644
+index 8bb34e3..77fa600 100644
 --- a/rtl/sado_gmp.sv
 +++ b/rtl/sado_gmp.sv
-@@ -106,6 +106,11 @@ module sado_gmp
+@@ -107,6 +107,11 @@ module sado_gmp
    logic [CHANNELS-1:0]       map_empty_event;
    logic [CHANNELS-1:0]       demap_full_event;
    logic [CHANNELS-1:0]       demap_empty_event;
@@ -782,7 +769,7 @@ index 746a8e0..3aa4644 100644
  
    // chains are stitched in the layout
    assign scan_out = 8'd0;
-@@ -144,7 +149,8 @@ module sado_gmp
+@@ -145,7 +150,8 @@ module sado_gmp
    );
  
    gmp_regfile #(
@@ -792,7 +779,7 @@ index 746a8e0..3aa4644 100644
    ) u_regs (
      .clk               (clk),
      .rst_n             (rst_core_n),
-@@ -166,6 +172,9 @@ module sado_gmp
+@@ -167,6 +173,9 @@ module sado_gmp
      .demap_full_event  (demap_full_event),
      .demap_empty_event (demap_empty_event),
      .jc_hunt           (jc_hunt),
@@ -802,7 +789,7 @@ index 746a8e0..3aa4644 100644
      .map_written       (map_written),
      .nominal_cm        (nominal_cm),
      .fill_shift        (fill_shift),
-@@ -214,7 +223,9 @@ module sado_gmp
+@@ -215,7 +224,9 @@ module sado_gmp
      .fill_shift    (fill_shift),
      .tx_cm_cur       (tx_cm_cur),
      .tx_cm_sent      (tx_cm_sent),
@@ -821,7 +808,7 @@ index 746a8e0..3aa4644 100644
      .map_write_ptr   (map_write_ptr),
      .map_read_ptr    (map_read_ptr),
      .read_enable     (map_read_enable),
-@@ -289,7 +301,10 @@ module sado_gmp
+@@ -290,7 +302,10 @@ module sado_gmp
      .map_pending      (rx_map_pending),
      .jc_hunt          (jc_hunt),
      .jc_error_event   (jc_error_event),
@@ -834,7 +821,7 @@ index 746a8e0..3aa4644 100644
  
    gmp_store u_demap_store (
 @@ -314,6 +329,9 @@ module sado_gmp
-     .map_eff      (rx_map_eff),
+     .map_sizes    (rx_map_sizes),
      .restart_mask (rx_restart_mask),
      .demap_fill   (demap_fill),
 +    .taken_words  (taken_words),

@@ -24,7 +24,7 @@ module dpll_detector_tb;
   logic                      rst_n;
   logic                      scan_en;
   logic [CHANNELS-1:0][13:0] rx_cm_cur;
-  slot_map_t                 map_eff;
+  logic [CHANNELS-1:0][3:0]  map_sizes;
   logic [CHANNELS-1:0]       restart_mask;
   logic [CHANNELS-1:0][9:0]  demap_fill;
   logic [CHANNELS-1:0][1:0]  taken_words;
@@ -57,9 +57,8 @@ module dpll_detector_tb;
     rx_cnd[CHANNEL] = 3'(RESIDUAL);
     demap_fill = '0;
     demap_fill[CHANNEL] = 10'(16 * SLOTS_USED);
-    map_eff = '0;
-    for (int slot = 0; slot < SLOTS_USED; slot++)
-      map_eff[slot] = {1'b1, 3'(CHANNEL)};
+    map_sizes = '0;
+    map_sizes[CHANNEL] = 4'(SLOTS_USED);
   end
 
   // the loop would pull the NCO off a falling fill, so its increment is held

@@ -311,6 +311,43 @@ while {[llength $waiting] > 0} {
   set waiting $still
 }
 
+# corridors: the buses between a gap and the channel of the pair beside it run along the inner macro's side, so no
+# cells stand there
+set corridor_width 36.0
+foreach {store side} $stores {
+  if {$side eq "west"} {
+    set x0 $column_x0
+    set x1 [expr {$column_x0 + $corridor_width}]
+  } else {
+    set x0 [expr {$column_x1 - $corridor_width}]
+    set x1 $column_x1
+  }
+  lassign [dict get $channel_y north] north_y0 north_y1
+  lassign [dict get $channel_y south] south_y0 south_y1
+  foreach {y0 y1} [list $gap_y1 $north_y1 $south_y0 $gap_y0] {
+    odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    puts $report [format "  corridor %-5s %10.3f %10.3f %10.3f %10.3f" $side $x0 $y0 $x1 $y1]
+  }
+}
+
+# the strip between the die edge and a pair's outer side is too narrow for those buses, so no signal takes it
+set tech [$db getTech]
+foreach {store side} $stores {
+  if {$side eq "west"} {
+    set x0 0.0
+    set x1 $core_llx
+  } else {
+    set x0 $core_urx
+    set x1 $die_width
+  }
+  foreach {y0 y1} [list $north_lower_y $die_height 0.0 [expr {$south_upper_y + $sram_height}]] {
+    foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    }
+    puts $report [format "  edge strip %-5s %10.3f %10.3f %10.3f %10.3f" $side $x0 $y0 $x1 $y1]
+  }
+}
+
 # fences
 # a gap fence spans the sram column and grows into the middle until its cells meet the density budget
 set region_box [dict create]

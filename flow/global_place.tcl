@@ -20,6 +20,7 @@ set start [clock seconds]
 global_placement -timing_driven -density $place_density
 set gpl_seconds [expr {[clock seconds] - $start}]
 set gpl_adopted [adopt_cells]
+set gpl_evicted [evict_intruders]
 global_connect
 
 check_macros
@@ -30,6 +31,6 @@ write_db $build_dir/4_gpl.odb
 write_def $build_dir/4_gpl.def
 
 set report [open $build_dir/reports/4_gpl.rpt w]
-puts $report "global placement at a target density of $place_density took $gpl_seconds s, $gpl_adopted cells joined the fence they stand in"
+puts $report "global placement at a target density of $place_density took $gpl_seconds s, $gpl_adopted cells joined the fence they stand in, $gpl_evicted left a fence they do not belong to"
 report_utilization $report
 close $report

@@ -102,6 +102,49 @@ proc adopt_cells {} {
   return $adopted
 }
 
+# a cell of no region whose centre global placement left inside an exclusive fence moves out across the fence's
+# nearest edge, so that the placement keeps every fence to its own cells
+proc evict_intruders {} {
+  set evicted 0
+  set fences [list]
+  foreach region [$::block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      lappend fences [lindex [$region getBoundaries] 0]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} {
+        continue
+      }
+      set moves [list \
+        [list [expr {$x - [$fence xMin]}] [expr {[$fence xMin] - $width}] [$box yMin]] \
+        [list [expr {[$fence xMax] - $x}] [$fence xMax] [$box yMin]] \
+        [list [expr {$y - [$fence yMin]}] [$box xMin] [expr {[$fence yMin] - $height}]] \
+        [list [expr {[$fence yMax] - $y}] [$box xMin] [$fence yMax]]]
+      set core [$::block getCoreArea]
+      foreach move [lsort -integer -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x >= [$core xMin] && $new_x + $width <= [$core xMax] && $new_y >= [$core yMin] && $new_y + $height <= [$core yMax]} {
+          $inst setLocation $new_x $new_y
+          incr evicted
+          break
+        }
+      }
+      break
+    }
+  }
+  return $evicted
+}
+
 proc is_buffer_cell {inst} {
   set master [[$inst getMaster] getName]
   foreach pattern $::port_buffer_pattern {

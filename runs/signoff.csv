@@ -2,19 +2,19 @@ name,figure,value
 sado_gmp,bench_cycles,62694
 sado_gmp,bench_read_phase_pp_bytes,28.8
 sado_gmp,bench_throughput_pct,100
-sado_gmp,cell_area_um2,1.85347e+06
+sado_gmp,cell_area_um2,1.84232e+06
 sado_gmp,core_area_um2,4.37379e+06
 sado_gmp,die_area_um2,4.47641e+06
-sado_gmp,excepted_endpoints,50026
+sado_gmp,excepted_endpoints,50440
 sado_gmp,exceptions,13
-sado_gmp,hold_slack_ns,0.057838
+sado_gmp,hold_slack_ns,0.037761
 sado_gmp,max_delays_ns,47.272
 sado_gmp,period_ns,7.272
-sado_gmp,power_mw,143.979
-sado_gmp,setup_slack_ns,0.316549
-sado_gmp,synth_cells,70981
-sado_gmp,timed_endpoints,105482
-sado_gmp,wire_length_um,7.91292e+06
+sado_gmp,power_mw,117.584
+sado_gmp,setup_slack_ns,0.708694
+sado_gmp,synth_cells,67959
+sado_gmp,timed_endpoints,106112
+sado_gmp,wire_length_um,7.9648e+06
 sado_gmp_cnd,bench_cycles,63090
 sado_gmp_cnd,bench_read_phase_pp_bytes,24.5
 sado_gmp_cnd,bench_throughput_pct,100

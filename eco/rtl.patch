@@ -43,7 +43,7 @@ index 7182fe7..5f9e29a 100644
 +
  endmodule
 diff --git a/rtl/gmp_compactor.sv b/rtl/gmp_compactor.sv
-index bff3115..2458646 100644
+index d58edf5..5dc9798 100644
 --- a/rtl/gmp_compactor.sv
 +++ b/rtl/gmp_compactor.sv
 @@ -17,7 +17,8 @@ module gmp_compactor
@@ -56,7 +56,7 @@ index bff3115..2458646 100644
  );
  
    slot_map_t           word_map_q;
-@@ -188,6 +189,32 @@ module gmp_compactor
+@@ -190,6 +191,32 @@ module gmp_compactor
      end
    end
  
@@ -90,7 +90,7 @@ index bff3115..2458646 100644
    // the egress reads every client word with one slot select per lane
    function automatic logic [3:0] lane(input logic [2:0] slot_rank, input logic [3:0] slot_size,
 diff --git a/rtl/gmp_distributor.sv b/rtl/gmp_distributor.sv
-index 1f81bcf..bcb593d 100644
+index d282960..326a835 100644
 --- a/rtl/gmp_distributor.sv
 +++ b/rtl/gmp_distributor.sv
 @@ -17,6 +17,7 @@ module gmp_distributor
@@ -101,7 +101,7 @@ index 1f81bcf..bcb593d 100644
    input  logic [7:0][5:0]           map_write_ptr,
    output logic [7:0][5:0]           map_read_ptr,
    output logic                      read_enable,
-@@ -454,6 +455,7 @@ module gmp_distributor
+@@ -457,6 +458,7 @@ module gmp_distributor
      .cm_current    (tx_cm_cur),
      .coding_enable (coding_enable),
      .pattern       (pattern),

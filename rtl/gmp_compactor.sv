@@ -90,6 +90,8 @@ module gmp_compactor
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) map_eff != $past(map_eff) |-> map_change);
+
   // slot ownership
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin

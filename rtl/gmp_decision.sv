@@ -135,7 +135,10 @@ module gmp_decision
     end
   end
 
-  // the next period's constants must be settled a cycle before its boundary
+  // the next period's constants must be settled a cycle before its boundary, which holds while the caller marks
+  // every change of Cm or 2Cm with next_load
   assert property (@(posedge clk) disable iff (!rst_n) valid && boundary |-> next_plus == {1'b0, cm_next} + 15'(PSERVER));
+  assert property (@(posedge clk) disable iff (!rst_n) valid && boundary |-> next_double_less == cm_double_next - 14'(PSERVER));
+  assert property (@(posedge clk) disable iff (!rst_n) (cm_next != $past(cm_next)) || (cm_double_next != $past(cm_double_next)) |-> next_load);
 
 endmodule

@@ -253,6 +253,9 @@ module gmp_distributor
     end
   end
 
+  // the current Cm moves only at the edge that takes the boundary pulse
+  assert property (@(posedge clk) disable iff (!rst_n) tx_cm_cur != $past(tx_cm_cur) |-> stage_boundary[2]);
+
   // each decision takes its own copy of the word flags, so the boundary
   // flag does not fan out into every accumulator
   logic [CHANNELS-1:0] decision_valid_q;

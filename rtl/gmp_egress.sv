@@ -173,6 +173,9 @@ module gmp_egress
     end
   end
 
+  // the map moves only at a boundary that restarts a channel
+  assert property (@(posedge clk) disable iff (!rst_n) map_eff != $past(map_eff) |-> restart_mask != '0);
+
   function automatic logic entry_staged(input logic [2:0] flags, input logic [1:0] entry);
     case (entry)
       2'd1:    return flags[1];

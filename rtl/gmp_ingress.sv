@@ -104,6 +104,8 @@ module gmp_ingress
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) map_eff != $past(map_eff) |-> restart_q != '0);
+
   gmp_clock_gate u_decode_gate (
     .clk         (clk),
     .enable      (restart_late_q != '0),

@@ -210,6 +210,76 @@ area placed, without the SRAMs. A dash means the stage was not reached.
      - 0
      - 1,801,133
      - r16_fixed_outline.rst
+   * - r19
+     - c990b84 (taken out there)
+     - global route (stopped on overflow)
+     - -4.294
+     - -393.117
+     - +0.035
+     - 323
+     - -
+     - -
+     - r19_demap_client_words.rst
+   * - r20b
+     - 0c036db
+     - ECO stage, power
+     - +0.064
+     - 0.000
+     - +0.060
+     - 3
+     - 0
+     - 1,719,910
+     - r20_clock_gating.rst
+   * - r21
+     - e591ad8, ΣCnD revision
+     - ECO stage
+     - -0.084
+     - -0.084
+     - +0.049
+     - 47
+     - 0
+     - 1,784,000
+     - r20_clock_gating.rst
+   * - r22
+     - see r20_clock_gating.rst
+     - full sign-off of the GDS
+     - see record
+     - see record
+     - see record
+     - 29
+     - 0
+     - 1,721,441
+     - r20_clock_gating.rst
+   * - r23
+     - see r20_clock_gating.rst, ΣCnD revision
+     - ECO stage, power
+     - +0.583
+     - 0.000
+     - +0.064
+     - 20
+     - 0
+     - 1,771,181
+     - r20_clock_gating.rst
+   * - r24
+     - 436629f and later
+     - ECO stage, power
+     - +0.666
+     - 0.000
+     - +0.061
+     - 5
+     - 0
+     - 1,721,488
+     - r24_corridors.rst
+   * - r25
+     - 436629f and later, ΣCnD revision
+     - ECO stage, power
+     - +0.806
+     - 0.000
+     - +0.065
+     - 1
+     - 0
+     - 1,770,753
+     - r24_corridors.rst
 
 The synthesis slack of r01 is the synthesis tool's own timer with ideal clocks,
 no wires and no buffering of high fanout nets. Hold is not timed before the
@@ -229,3 +299,7 @@ in the fixed outline. Record r15 (``r15_mutants.rst``) covers the bench's
 mutant survivors and has no layout. Record r18 (``r18_extra_rules.rst``) is
 the sign-off command's drc check with the kit's extra rule decks on the
 layouts of r16 and r17, and has no layout of its own.
+Rows r19 to r25 belong to release 1.2. Row r19 gives the flow's own slack on
+global routes, where the route stage stopped; rows r20b, r21, r23, r24 and
+r25 give the flow's own extracted slack after the ECO stage, and row r22 the
+sign-off command's figures.

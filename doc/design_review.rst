@@ -623,3 +623,83 @@ failed on the design as it stood:
        the model's sink. On a copy of the JC check without the clamp the
        three cases fail (16383, 16382 and 16383).
      - closed
+
+Power and area recovery
+=======================
+
+The clock gating of release 1.2 was checked against release 1.1's RTL before
+layout, in both revisions, on the RTL of commit e591ad8, which still had the
+stores' registers gated and clock recovery counting the slots itself (P2 and
+P3 below changed both later). The locked testbench ran in lockstep with a
+release 1.1 copy, comparing every output every cycle: 12 tests in each
+revision from four seeds, three of them from random register values, gave no
+mismatch. A second lockstep bench without the model drove gaps of 3% and 30%,
+irregular frame and multiframe strobes, random slot maps, gains, Cm and coding
+writes, overhead bit errors and core resets, 150,000 cycles a run, 12 runs a
+revision, with no mismatch. Both benches caught a planted fault (the transmit
+next-period constants loaded one cycle short). The equivalence checker proved
+the map controls, both prefetchers, the JC insertion, the Cm generator and
+clock recovery equal to release 1.1 from reset, the JC check with its new
+strobe output left out, and the decision loops, the distributor and the
+egress under the conditions that P1 names. It gave no answer on the
+extractor, the ingress and the whole block, and the compactor and the stores
+were not tried, so the lockstep runs are their only cover. The cases below came up in that check and
+in the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 25 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - Several gated groups rely on when their source changes, which the
+       module itself does not see. A decision loop that gets a multiframe
+       word in the first cycle after reset with a Cm other than 0 on its
+       input copies Pserver into its period constant where release 1.1
+       copied 0. At the top this cannot happen, because the word flags and
+       the Cm sources leave reset at 0.
+     - minor
+     - Assertions hold each caller to its condition: the decision's inputs
+       change only with ``next_load`` (and its settled-constants assertion
+       covers 2Cm too), the transmit Cm only after the boundary pulse, and
+       the map copies of the compactor, egress and ingress only with their
+       strobes. Synthesis is unchanged by them.
+     - Every testbench run, in both revisions. A copy whose transmit
+       ``next_load`` misses the cycle after 2Cm changes fails
+       ``test=jc_errors`` on the decision's change assertion.
+     - closed
+   * - P2
+     - With the stores' input and read data registers behind gates, the RTL
+       testbench passed but the workload on the final netlist, simulated
+       without cell delays, sent zeros in data positions from the first data
+       period (run r20a).
+     - serious
+     - The stores' registers stay on the free clock. The failing register
+       was not traced.
+     - The sign-off command's workload on the final netlists of r20b, r22,
+       r24 and r25, and gatesim on r22.
+     - closed
+   * - P3
+     - The map copy behind its gate clocks the start of release 1.1's worst
+       path, the count of a channel's slots in clock recovery, 0.14 ns
+       later: -0.084 ns in the ΣCnD layout r21.
+     - serious
+     - The extractor counts the slots ahead of its map copy, and clock
+       recovery takes the count.
+     - The flow's slack after the ECO stage (r23 to r25) and the sign-off
+       slack of r22.
+     - closed
+   * - P4
+     - Global placement left a map register of no region with its centre
+       6 um inside the west gap fence, and the floorplan check failed at
+       global placement in CI.
+     - minor
+     - The global placement stage moves such a cell out across the fence's
+       nearest edge.
+     - ``make check-floorplan`` in CI on the globally placed layout.
+     - closed

@@ -3,15 +3,16 @@ Sado-GMP integration notes
 ===========================
 
 ``sado_gmp`` is delivered to the chip as one hard block: a flat routed layout
-on IHP SG13G2 of 3,345.30 um by 1,338.12 um, with about 86,000 placed cells
+on IHP SG13G2 of 3,345.30 um by 1,338.12 um, with about 83,000 placed cells
 and eight two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``), timed at
 137.5 MHz on ``clk`` and 25 MHz on ``ring_clk``. It uses the signal layers
 Metal1 to Metal5 and puts its supply straps on TopMetal1. TopMetal2 is left
 to the chip. The block comes in two revisions in one outline: the base
 revision, and the ΣCnD revision, which carries the residual byte count in JC4
-to JC6 (Revisions, below). Figures of the base are from run r16 and of the
-ΣCnD revision from run r17, each from its routed database and from
-``make handoff`` on it, unless a table names another run.
+to JC6 (Revisions, below). Figures of the base are from run r24 and of the
+ΣCnD revision from run r25, the layouts of the release 1.2 candidate, each from
+its routed database and from ``make handoff`` on it, unless a table names
+another run. Release 1.1's layouts were r16 and r17.
 
 
 The block and its views
@@ -144,14 +145,16 @@ run.
 =========  ====  ========  ==================  ============  =======
 Revision   Rail  Drop      Specification       Share used    Run
 =========  ====  ========  ==================  ============  =======
-base       VDD   0.36%     at most 3%          12%           r16
-base       VSS   0.34%     at most 3%          11%           r16
+base       VDD   0.40%     at most 3%          13%           r22
+base       VSS   0.37%     at most 3%          12%           r22
 ΣCnD       VDD   0.35%     at most 3%          12%           r17
 ΣCnD       VSS   0.31%     at most 3%          10%           r17
 =========  ====  ========  ==================  ============  =======
 
-The figures are the sign-off command's static drop in the release run. The
-chip's own grid and package add to this drop, within the 88% of each rail's
+The figures are the sign-off command's static drop: for the base in the whole
+sign-off run of r22, the base layout before the corridors, and for the ΣCnD
+revision in release 1.1's run, since no drop run was made on r23 or r25. The
+chip's own grid and package add to this drop, within the 87% of each rail's
 allowance that the block leaves in the worse revision.
 
 
@@ -253,24 +256,24 @@ to these figures.
 =========  ======  ============  =====  ======  ========  ========  ========
 Revision   Corner  Clock         Sinks  Count   First     Last      Spread
 =========  ======  ============  =====  ======  ========  ========  ========
-base       slow    ``clk``       flops  17,769  1.591 ns  1.927 ns  0.336 ns
-base       slow    ``clk``       SRAMs  16      1.401 ns  1.653 ns  0.252 ns
-base       slow    ``ring_clk``  flops  99      0.588 ns  0.594 ns  0.006 ns
-base       typ     ``clk``       flops  17,769  1.027 ns  1.232 ns  0.205 ns
-base       typ     ``clk``       SRAMs  16      0.905 ns  1.066 ns  0.162 ns
-base       typ     ``ring_clk``  flops  99      0.383 ns  0.389 ns  0.006 ns
-base       fast    ``clk``       flops  17,769  0.685 ns  0.828 ns  0.144 ns
-base       fast    ``clk``       SRAMs  16      0.614 ns  0.722 ns  0.107 ns
-base       fast    ``ring_clk``  flops  99      0.266 ns  0.272 ns  0.006 ns
-ΣCnD       slow    ``clk``       flops  18,264  1.738 ns  2.028 ns  0.290 ns
-ΣCnD       slow    ``clk``       SRAMs  16      1.543 ns  1.681 ns  0.138 ns
-ΣCnD       slow    ``ring_clk``  flops  99      0.632 ns  0.654 ns  0.021 ns
-ΣCnD       typ     ``clk``       flops  18,264  1.125 ns  1.293 ns  0.169 ns
-ΣCnD       typ     ``clk``       SRAMs  16      0.997 ns  1.094 ns  0.096 ns
-ΣCnD       typ     ``ring_clk``  flops  99      0.413 ns  0.427 ns  0.014 ns
-ΣCnD       fast    ``clk``       flops  18,264  0.760 ns  0.879 ns  0.120 ns
-ΣCnD       fast    ``clk``       SRAMs  16      0.683 ns  0.756 ns  0.073 ns
-ΣCnD       fast    ``ring_clk``  flops  99      0.289 ns  0.299 ns  0.010 ns
+base       slow    ``clk``       flops  17,807  1.592 ns  1.860 ns  0.268 ns
+base       slow    ``clk``       SRAMs  16      1.421 ns  1.531 ns  0.110 ns
+base       slow    ``ring_clk``  flops  99      0.605 ns  0.679 ns  0.074 ns
+base       typ     ``clk``       flops  17,807  0.996 ns  1.174 ns  0.179 ns
+base       typ     ``clk``       SRAMs  16      0.903 ns  0.974 ns  0.070 ns
+base       typ     ``ring_clk``  flops  99      0.400 ns  0.445 ns  0.045 ns
+base       fast    ``clk``       flops  17,807  0.655 ns  0.795 ns  0.140 ns
+base       fast    ``clk``       SRAMs  16      0.610 ns  0.660 ns  0.050 ns
+base       fast    ``ring_clk``  flops  99      0.284 ns  0.312 ns  0.028 ns
+ΣCnD       slow    ``clk``       flops  18,302  1.615 ns  1.935 ns  0.321 ns
+ΣCnD       slow    ``clk``       SRAMs  16      1.417 ns  1.529 ns  0.112 ns
+ΣCnD       slow    ``ring_clk``  flops  99      0.620 ns  0.627 ns  0.008 ns
+ΣCnD       typ     ``clk``       flops  18,302  1.022 ns  1.236 ns  0.215 ns
+ΣCnD       typ     ``clk``       SRAMs  16      0.893 ns  0.968 ns  0.075 ns
+ΣCnD       typ     ``ring_clk``  flops  99      0.397 ns  0.402 ns  0.006 ns
+ΣCnD       fast    ``clk``       flops  18,302  0.674 ns  0.836 ns  0.161 ns
+ΣCnD       fast    ``clk``       SRAMs  16      0.587 ns  0.651 ns  0.064 ns
+ΣCnD       fast    ``ring_clk``  flops  99      0.270 ns  0.275 ns  0.005 ns
 =========  ======  ============  =====  ======  ========  ========  ========
 
 The SRAM sinks are the ``A_CLK`` and ``B_CLK`` pins of the eight SRAMs, which
@@ -343,19 +346,19 @@ port. The scan ports stand on the west edge between y = 394 um and 441 um.
 =====  ============  ============  ============  ===============  ================
 Chain  Clock         Flops, base   Flops, ΣCnD   Input            Output
 =====  ============  ============  ============  ===============  ================
-0      ``clk``       2,539         2,610         ``scan_in[0]``   ``scan_out[0]``
-1      ``clk``       2,539         2,609         ``scan_in[1]``   ``scan_out[1]``
-2      ``clk``       2,539         2,609         ``scan_in[2]``   ``scan_out[2]``
-3      ``clk``       2,538         2,609         ``scan_in[3]``   ``scan_out[3]``
-4      ``clk``       2,538         2,609         ``scan_in[4]``   ``scan_out[4]``
-5      ``clk``       2,538         2,609         ``scan_in[5]``   ``scan_out[5]``
-6      ``clk``       2,538         2,609         ``scan_in[6]``   ``scan_out[6]``
+0      ``clk``       2,544         2,615         ``scan_in[0]``   ``scan_out[0]``
+1      ``clk``       2,544         2,615         ``scan_in[1]``   ``scan_out[1]``
+2      ``clk``       2,544         2,615         ``scan_in[2]``   ``scan_out[2]``
+3      ``clk``       2,544         2,615         ``scan_in[3]``   ``scan_out[3]``
+4      ``clk``       2,544         2,614         ``scan_in[4]``   ``scan_out[4]``
+5      ``clk``       2,544         2,614         ``scan_in[5]``   ``scan_out[5]``
+6      ``clk``       2,543         2,614         ``scan_in[6]``   ``scan_out[6]``
 7      ``ring_clk``  99            99            ``scan_in[7]``   ``scan_out[7]``
 =====  ============  ============  ============  ===============  ================
 
-The chains hold 17,868 flops in the base (run r16) and 18,363 in the ΣCnD
-revision (run r17). The longest takes 2,539 shift cycles in the base, 101.6 us
-at 40 ns, and 2,610 in the ΣCnD revision, 104.4 us. The order of each chain is in
+The chains hold 17,906 flops in the base (run r24) and 18,401 in the ΣCnD
+revision (run r25). The longest takes 2,544 shift cycles in the base, 101.8 us
+at 40 ns, and 2,615 in the ΣCnD revision, 104.6 us. The order of each chain is in
 ``reports/scan_chains.tsv`` of each revision's build folder.
 
 
@@ -413,8 +416,8 @@ Registers 0x40 to 0x57         unmapped                    ``CND_ERRORS``, ``TX_
                                                            ``RX_CND``
 ``REVISION`` register          0x0001                      0x0002
 Phase detector                 whole client words          bytes, with ΣCnD
-Synthesized cells              70,989                      73,997
-Placed utilization             48.4%                       50.0%
+Synthesized cells              67,959                      70,271
+Placed utilization             47.8%                       49.1%
 Kept views                     ``handoff/sado_gmp/``       ``handoff/sado_gmp_cnd/``
 =============================  ==========================  ==========================
 

@@ -281,11 +281,14 @@ and chain 7 holds the ``ring_clk`` flops. No chain mixes clocks, so no lockup
 latch is needed. The chains are stitched by location after the first global
 placement.
 
-Wide register banks with a load enable (staging entries, residues and the
-register file) take their clock through ``gmp_clock_gate``, which wraps
-``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. Registers of a few bits
-are not gated. ``test_mode`` bypasses both reset synchronizers so that the
-resets are controlled from the pins in test.
+Every register group that is written only on a condition takes its clock
+through ``gmp_clock_gate``, which wraps ``sg13g2_slgcp_1`` with ``scan_en`` on
+its test enable. The enable is exactly the union of the group's write
+conditions, so each flop holds the same value in every cycle as it would on
+the free clock, and the group needs no hold multiplexer. Groups of a few bits
+are not gated, and an enable never comes from the decision loop or from SRAM
+read data. ``test_mode`` bypasses both reset synchronizers so that the resets
+are controlled from the pins in test.
 
 
 Floorplan
@@ -719,3 +722,130 @@ Core offset            10.08 um, 11.34 um       floorplan, r10
 The block is one level with no hardened partition, so timing across a
 hierarchy does not apply. Sign-off times the flat routed block in each mode
 and corner.
+
+
+Power and area recovery
+=======================
+
+Release 1.2 must take less power and fewer cells than release 1.1 in the same
+outline, with the same behaviour at the ports and every other target held.
+Each revision's sign-off configuration carries the first two figures as goals.
+The sign-off command gives no figure for global routing overflow, so ``make
+check-route-overflow`` holds the route stage's report to none.
+
+=======================================  ===========  ============  ===========  ============
+Figure                                   Base (1.1)   Base (1.2)    ΣCnD (1.1)   ΣCnD (1.2)
+=======================================  ===========  ============  ===========  ============
+Power at the workload (``power_mw``)     144.0 mW     at most 122   149.3 mW     at most 127
+Synthesized cells (``synth_cells``)      70,981       at most       73,989       at most
+                                                      57,000                     60,000
+Global routing overflow after repair     11 tracks    none          25 tracks    none
+=======================================  ===========  ============  ===========  ============
+
+Where the power went
+--------------------
+
+The sign-off power check of release 1.1's base layout splits 144.0 mW into
+68.8 mW in flip-flops, 26.5 mW in the clock tree, 21.0 mW in other logic and
+27.7 mW in the SRAMs. Its table by instance gives the cost of a flip-flop at
+the workload:
+
+===========================================================  ============
+Flip-flop                                                    Power
+===========================================================  ============
+on the free clock, value never changing                      about 5.4 uW
+on the free clock, loaded with new data every cycle          8 to 15 uW
+behind a gate, data input moving every cycle                 about 2 uW
+===========================================================  ============
+
+About 3,700 flip-flops held their value for many cycles on the free clock
+(20.9 mW), and each such register also carried a hold multiplexer. The gated
+staging entries and residues still take about 2 uW each, because their data
+inputs follow a bus that changes on every store read or line word, and the
+scan flip-flop's data pin takes about 22 fJ a transition against 1.5 fJ for a
+plain flip-flop. Every flip-flop is a scan flip-flop by specification.
+
+Clock gating
+------------
+
+Every register group with a write condition now takes a gated clock, as the
+Scan section gives. The groups:
+
+=========================  ====================================================  ======================================
+Unit                       Groups                                                Enable
+=========================  ====================================================  ======================================
+decision loops             period constants; accumulator; next-period            boundary word; valid word or restart;
+                           constants                                             the cycles after Cm or 2Cm changes
+distributor, extractor     loop map copy; 2Cm; receive word data; receive map    apply; the cycle after the boundary
+                           copies                                                pulse; valid word; the cycle after the
+                                                                                 boundary
+map controls               map taken, effective and next                         take; boundary
+Cm generator               word counts; close state; each channel's result;      the count's conditions; window close;
+                           sequencer; sent and current Cm                        the result's conditions; busy; boundary
+clock recovery             each channel's phase and request                      channel started, and one cycle after
+JC insertion and check     transmit JC; held candidates                          load; a commit that holds
+ingress                    map copies; phase and row; positions and write        restarts; accepted words; hits and
+                           pointers; input, deal and write registers             reloads; valid and hit words
+egress and prefetchers     map copies; gather fields; fills; pointers and        restarts; advance; the fill visit;
+                           credits                                               releases, turns and clears
+=========================  ====================================================  ======================================
+
+The stores' input and read data registers stay on the free clock. Behind
+gates, the workload on the final netlist, which the sign-off command simulates
+without cell delays, sent zeros in data positions from the first data period
+while the RTL testbench passed (run r20).
+
+Staging and residues
+--------------------
+
+The store's single read port sets the staging depth. A slot frees an entry
+when its offset wraps, and the prefetcher gives each slot one read in eight
+cycles, which reaches staging five cycles after it is issued. A freed entry is
+therefore refilled up to 13 cycles later, while a slot at two bytes a word
+needs the first byte of the entry after next within 7.5 words. Two entries
+are not enough, and the third covers the read. The demap side has the same
+bound: with two entries a slot, a set of eight slots needs eight reads after
+its release, while an eight-slot channel at full rate uses the next set in
+eight words. The compactor's two residues a slot cover the wait for the write
+port, which the slots of a channel reach in the same word.
+
+A demap store holding client words was built and dropped (run r19). The
+compactor wrote the entry of the slot of rank r as word r of its channel's
+set, each lane taken from the member slot that holds it, so the egress read
+one entry a word and needed two staging entries a slot. The testbench passed
+unchanged, and synthesis gave 1,001 flip-flops fewer, but only 213 cells
+fewer in the routed variant, since the compactor's lane selects took back most
+of what the egress gave up. Global routing then ran 323 tracks over, and setup
+4.3 ns short, at the south demap pair's channel mouth.
+
+Corridors
+---------
+
+The buses between a gap and the channel of the SRAM pair beside it (the
+ingress write data of lanes 0 to 7 into the north map pair, the demap read
+data out of both demap pairs) run along the inner macro's side. Global routing
+overflowed there by up to 29 tracks, and the router also sent part of the
+ingress write bus up the narrow strip between the die edge and the pair's
+outer side. The floorplan keeps a 36 um corridor beside each inner macro free
+of cells, from the gap's edge to the channel's far side, and closes the strips
+at the die edge, where no pin lies, to signal routes on Metal1 to Metal5.
+
+Results
+-------
+
+================================  ==========  ==========  ==========  ==========
+Figure                            Base (1.1)  Base (r24)  ΣCnD (1.1)  ΣCnD (r25)
+================================  ==========  ==========  ==========  ==========
+Power at the workload             144.0 mW    117.8 mW    149.3 mW    120.5 mW
+Synthesized cells                 70,981      67,959      73,989      70,271
+Flip-flops                        17,868      17,906      18,363      18,401
+Placed cells                      86,284      83,035      89,668      85,486
+Global routing overflow (tracks)  11          5           25          1
+================================  ==========  ==========  ==========  ==========
+
+The power goals are met. The cell goals are missed by about 11,000 cells in
+each revision: clock gating removes hold multiplexers, but the storage that
+holds most of the cells stays, as derived above. Global routing still ends a
+few single tracks over at the corridors' ends.
+
+

@@ -58,25 +58,46 @@ The testbench is locked, so a survivor cannot get a new case in it. Each is
 listed with the reason read from the RTL; none was proved equivalent by a
 run:
 
-=======  ========  ================================================================  =================================================
-Mutant   Kind      Change                                                            Reason it is not seen
-=======  ========  ================================================================  =================================================
-6        all       ``u_ingress.stage_destination_q`` never reset                      its gate loads it with every accepted word before
-                                                                                     any stage hit reads it
-13       all       the demap prefetch keeps a read in flight at a slot clear         as mutant 11 of release 1.1: the kept entry lands
-                                                                                     in a slot whose staging the clear empties again
-28       all       the restart value of channel 3's row, bit 0, stuck at 0           the restart value is 0 already
-92       control   ``slot_kill[0]`` stuck at 0 in the ingress byte enables            as in release 1.1: no word of a restarting slot 0
-                                                                                     reaches the deal stage in the bench's restarts
-100      control   ``slot_kill[7]`` stuck at 0 in the ingress byte enables            the same for slot 7
-103      control   the compactor's ``enabled[0]`` stuck at 1 in the published         as mutant 108 of release 1.1: slot 0 is enabled in
-                   pointer                                                           every run that writes it
-106      control   the JC candidates' gate enable inverted                           the candidate register holds its input for the
-                                                                                     frame after a commit, so loading it on other
-                                                                                     cycles keeps the value that the next block reads
-109      control   ``accepted != 0`` stuck at 1 in the compactor's byte enables      a byte written with nothing accepted lands at the
-                                                                                     position that the next accepted byte overwrites
-=======  ========  ================================================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 40 42
+
+   * - Mutant
+     - Kind
+     - Change
+     - Reason it is not seen
+   * - 6
+     - all
+     - ``u_ingress.stage_destination_q`` never reset
+     - its gate loads it with every accepted word before any stage hit reads it
+   * - 13
+     - all
+     - the demap prefetch keeps a read in flight at a slot clear
+     - as mutant 11 of release 1.1: the kept entry lands in a slot whose staging the clear empties again
+   * - 28
+     - all
+     - the restart value of channel 3's row, bit 0, stuck at 0
+     - the restart value is 0 already
+   * - 92
+     - control
+     - ``slot_kill[0]`` stuck at 0 in the ingress byte enables
+     - as in release 1.1: no word of a restarting slot 0 reaches the deal stage in the testbench's restarts
+   * - 100
+     - control
+     - ``slot_kill[7]`` stuck at 0 in the ingress byte enables
+     - the same for slot 7
+   * - 103
+     - control
+     - the compactor's ``enabled[0]`` stuck at 1 in the published pointer
+     - as mutant 108 of release 1.1: slot 0 is enabled in every run that writes it
+   * - 106
+     - control
+     - the JC candidates' gate enable inverted
+     - the candidate register holds its input for the frame after a commit, so loading it on other cycles keeps the value that the next block reads
+   * - 109
+     - control
+     - ``accepted != 0`` stuck at 1 in the compactor's byte enables
+     - a byte written with nothing accepted lands at the position that the next accepted byte overwrites
 
 Mutants 6, 28, 106 and 109 come from the gated RTL: the first three touch
 registers that now load only on their condition, and 109 the byte enables

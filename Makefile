@@ -93,7 +93,7 @@ endef
 
 .PHONY: all synth constraints floorplan pdn gpl scan place picture equivalence early check-floorplan check-floorplan-bad \
   floorplan-fit-bad scan-shift scan-shift-bad xcheck xcheck-bad ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad \
-  jc-increment cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-quick signoff-rtl signoff-extra-rules check-route-overflow check-route-overflow-bad \
+  cm-held cm-held-bad dpll-forward dpll-forward-bad jc-increment cts route finish eco gds bench ci signoff feed-points feed-points-bad signoff-main signoff-quick signoff-rtl signoff-extra-rules check-route-overflow check-route-overflow-bad \
   handoff clock-report clock-report-bad handoff-save check-frozen check-frozen-bad signoff-cnd versions clean
 all: place
 
@@ -346,6 +346,60 @@ dpll-check-bad: tests/dpll_detector_tb.sv $(BAD_DPLL)/edit.sed $(BAD_DPLL)/expec
 	  grep -F -- "$$line" $(LOG_DIR)/dpll_check_bad.log || { echo "dpll_check_bad: no line with: $$line"; exit 1; }; \
 	done < $(BAD_DPLL)/expected.txt
 
+# the Cm generator in a closed loop with a cycle model of the mapper store and of a constant-rate client that starts
+# after its channel or pauses for a period, on 1 to 8 slots at 50% to 95% of the full rate: the client must be free
+# within the specification's bound and settle near its rate at half fill, in the base and in the ΣCnD revision
+CM_HELD_BASE := rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv rtl/gmp_cm_gen.sv
+cm-held: $(CM_HELD_BASE) tests/cm_held_tb.sv tools/tools.mk
+	@$(MAKE) --no-print-directory build/$(DESIGN)_cnd/src/sources.mk REVISION=cnd
+	$(call logged,cm_held,$(UNIT_SIM) --top cm_held_tb +define+FUNCTIONAL $(CELL_MODELS) $(CM_HELD_BASE) tests/cm_held_tb.sv)
+	$(call logged,cm_held_cnd,$(UNIT_SIM) --top cm_held_tb +define+FUNCTIONAL $(CELL_MODELS) $(DPLL_SOURCE)/gmp_pkg.sv \
+	  $(DPLL_SOURCE)/gmp_clock_gate.sv $(DPLL_SOURCE)/gmp_cm_gen.sv tests/cm_held_tb.sv)
+	@grep -E '^(ERROR|late start|pause|cm held check: )' $(LOG_DIR)/cm_held.log $(LOG_DIR)/cm_held_cnd.log
+	@grep -q -x 'cm held check: PASS' $(LOG_DIR)/cm_held.log
+	@grep -q -x 'cm held check: PASS' $(LOG_DIR)/cm_held_cnd.log
+
+# it must fail on a copy of the generator that leaves out the held bytes
+BAD_HELD := tests/cases/cm_held_ignored
+cm-held-bad: $(CM_HELD_BASE) tests/cm_held_tb.sv $(BAD_HELD)/edit.sed $(BAD_HELD)/expected.txt tools/tools.mk
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/cm_held_bad
+	@sed -f $(BAD_HELD)/edit.sed rtl/gmp_cm_gen.sv > $(BUILD_DIR)/cm_held_bad/gmp_cm_gen.sv
+	@! cmp -s rtl/gmp_cm_gen.sv $(BUILD_DIR)/cm_held_bad/gmp_cm_gen.sv || { echo "cm_held_bad: the edit changed nothing"; exit 1; }
+	@if $(UNIT_SIM) --top cm_held_tb +define+FUNCTIONAL $(CELL_MODELS) rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv \
+	    $(BUILD_DIR)/cm_held_bad/gmp_cm_gen.sv tests/cm_held_tb.sv > $(LOG_DIR)/cm_held_bad.log 2>&1; then \
+	  echo "cm_held_bad: the check passed a generator that ignores a held client"; exit 1; \
+	fi
+	@while IFS= read -r line; do \
+	  grep -F -- "$$line" $(LOG_DIR)/cm_held_bad.log || { echo "cm_held_bad: no line with: $$line"; exit 1; }; \
+	done < $(BAD_HELD)/expected.txt
+
+# clock recovery's feed-forward on lines valid on 4 of 7 cycles, 7 of 20 and every cycle, with the loop filter's
+# terms negligible: each channel sends n·Cm/16 words a line period within 2, in the base and in the ΣCnD revision
+DPLL_FORWARD_BASE := rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv rtl/gmp_dpll.sv
+dpll-forward: $(DPLL_FORWARD_BASE) tests/dpll_forward_tb.sv tools/tools.mk
+	@$(MAKE) --no-print-directory build/$(DESIGN)_cnd/src/sources.mk REVISION=cnd
+	$(call logged,dpll_forward,$(UNIT_SIM) --top dpll_forward_tb +define+FUNCTIONAL $(CELL_MODELS) $(DPLL_FORWARD_BASE) \
+	  tests/dpll_forward_tb.sv)
+	$(call logged,dpll_forward_cnd,$(UNIT_SIM) --top dpll_forward_tb +define+FUNCTIONAL +define+CND $(DPLL_CHECK_FILES) \
+	  $(DPLL_SOURCE)/gmp_dpll.sv tests/dpll_forward_tb.sv)
+	@grep -E '^(ERROR|valid|dpll forward check: )' $(LOG_DIR)/dpll_forward.log $(LOG_DIR)/dpll_forward_cnd.log
+	@grep -q -x 'dpll forward check: PASS' $(LOG_DIR)/dpll_forward.log
+	@grep -q -x 'dpll forward check: PASS' $(LOG_DIR)/dpll_forward_cnd.log
+
+# it must fail on a copy that adds the feed-forward in every cycle
+BAD_FORWARD := tests/cases/dpll_forward_every_cycle
+dpll-forward-bad: $(DPLL_FORWARD_BASE) tests/dpll_forward_tb.sv $(BAD_FORWARD)/edit.sed $(BAD_FORWARD)/expected.txt tools/tools.mk
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/dpll_forward_bad
+	@sed -f $(BAD_FORWARD)/edit.sed rtl/gmp_dpll.sv > $(BUILD_DIR)/dpll_forward_bad/gmp_dpll.sv
+	@! cmp -s rtl/gmp_dpll.sv $(BUILD_DIR)/dpll_forward_bad/gmp_dpll.sv || { echo "dpll_forward_bad: the edit changed nothing"; exit 1; }
+	@if $(UNIT_SIM) --top dpll_forward_tb +define+FUNCTIONAL $(CELL_MODELS) rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv \
+	    $(BUILD_DIR)/dpll_forward_bad/gmp_dpll.sv tests/dpll_forward_tb.sv > $(LOG_DIR)/dpll_forward_bad.log 2>&1; then \
+	  echo "dpll_forward_bad: the check passed a feed-forward added in every cycle"; exit 1; \
+	fi
+	@while IFS= read -r line; do \
+	  grep -F -- "$$line" $(LOG_DIR)/dpll_forward_bad.log || { echo "dpll_forward_bad: no line with: $$line"; exit 1; }; \
+	done < $(BAD_FORWARD)/expected.txt
+
 # the Cm coding of ITU-T G.709 Annex D with the unit's own patterns: the JC check against the model's sink, the
 # JC insertion against the model's coding
 JC_INCREMENT_FILES := rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv rtl/gmp_slot_ranks.sv rtl/gmp_jc_check.sv \
@@ -369,7 +423,7 @@ bench:
 FINAL := 9_eco
 signoff: $(BUILD_DIR)/$(FINAL).gds $(BUILD_DIR)/$(FINAL).def $(BUILD_DIR)/$(FINAL).v
 	@failed=0; \
-	for step in handoff feed-points feed-points-bad signoff-main scan-shift xcheck ring-reset cm-check dpll-check jc-increment \
+	for step in handoff feed-points feed-points-bad signoff-main scan-shift xcheck ring-reset cm-check dpll-check cm-held dpll-forward jc-increment \
 	    check-floorplan floorplan-fit-bad clock-report-bad mutant-proofs check-route-overflow check-route-overflow-bad \
 	    signoff-cnd; do \
 	  if $(MAKE) --no-print-directory $$step PLACED=5_place SCAN_NETLIST=$(BUILD_DIR)/$(FINAL).v; then \
@@ -496,11 +550,12 @@ signoff-cnd:
 
 # what CI runs: every step is run and counted, and any failure fails the target
 CI_STEPS := bench gpl scan equivalence early check-floorplan check-floorplan-bad floorplan-fit-bad scan-shift scan-shift-bad xcheck xcheck-bad \
-  ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad check-route-overflow-bad
+  ring-reset ring-reset-bad cm-check cm-check-bad dpll-check dpll-check-bad cm-held cm-held-bad dpll-forward dpll-forward-bad \
+  check-route-overflow-bad
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
-	  if [[ $$placed == no && $$step != bench && $$step != xcheck* && $$step != ring-reset* && $$step != cm-check* && $$step != dpll-check* && $$step != check-floorplan-bad && $$step != check-route-overflow-bad ]]; then \
+	  if [[ $$placed == no && $$step != bench && $$step != xcheck* && $$step != ring-reset* && $$step != cm-check* && $$step != dpll-check* && $$step != cm-held* && $$step != dpll-forward* && $$step != check-floorplan-bad && $$step != check-route-overflow-bad ]]; then \
 	    echo "ci step $$step: failed (the flow did not reach global placement)"; \
 	    failed=$$((failed + 1)); \
 	  elif $(MAKE) --no-print-directory $$step PLACED=4_scan; then \

@@ -1,8 +1,8 @@
 diff --git a/rtl/gmp_cm_gen.sv b/rtl/gmp_cm_gen.sv
-index 7182fe7..5f9e29a 100644
+index 365bfab..3e6fd3f 100644
 --- a/rtl/gmp_cm_gen.sv
 +++ b/rtl/gmp_cm_gen.sv
-@@ -18,7 +18,9 @@ module gmp_cm_gen
+@@ -20,7 +20,9 @@ module gmp_cm_gen
    input  logic [3:0]                fill_shift,
    output logic [CHANNELS-1:0][13:0] tx_cm_cur,
    output logic [CHANNELS-1:0][13:0] tx_cm_sent,
@@ -13,7 +13,7 @@ index 7182fe7..5f9e29a 100644
  );
  
    // accepted words in the count window, at most 952n drained plus the
-@@ -375,4 +377,28 @@ module gmp_cm_gen
+@@ -426,4 +428,28 @@ module gmp_cm_gen
    // the next period's sent Cm, complete about 160 cycles after the window close
    assign tx_cm_following = computed_q;
  
@@ -90,7 +90,7 @@ index d58edf5..5dc9798 100644
    // the egress reads every client word with one slot select per lane
    function automatic logic [3:0] lane(input logic [2:0] slot_rank, input logic [3:0] slot_size,
 diff --git a/rtl/gmp_distributor.sv b/rtl/gmp_distributor.sv
-index d282960..326a835 100644
+index 9729d33..1919556 100644
 --- a/rtl/gmp_distributor.sv
 +++ b/rtl/gmp_distributor.sv
 @@ -17,6 +17,7 @@ module gmp_distributor
@@ -101,7 +101,7 @@ index d282960..326a835 100644
    input  logic [7:0][5:0]           map_write_ptr,
    output logic [7:0][5:0]           map_read_ptr,
    output logic                      read_enable,
-@@ -457,6 +458,7 @@ module gmp_distributor
+@@ -467,6 +468,7 @@ module gmp_distributor
      .cm_current    (tx_cm_cur),
      .coding_enable (coding_enable),
      .pattern       (pattern),
@@ -110,13 +110,13 @@ index d282960..326a835 100644
    );
  
 diff --git a/rtl/gmp_dpll.sv b/rtl/gmp_dpll.sv
-index 4ee5be2..93c1556 100644
+index ee5f2b4..d0bb8e8 100644
 --- a/rtl/gmp_dpll.sv
 +++ b/rtl/gmp_dpll.sv
-@@ -10,15 +10,18 @@ module gmp_dpll
-   input  logic [CHANNELS-1:0][3:0]  map_sizes,
+@@ -11,15 +11,18 @@ module gmp_dpll
    input  logic [CHANNELS-1:0]       restart_mask,
    input  logic [CHANNELS-1:0][9:0]  demap_fill,
+   input  logic                      word_valid,
 +  input  logic [CHANNELS-1:0][1:0]  taken_words,
 +  input  logic [CHANNELS-1:0]       skip_event,
 +  input  logic [CHANNELS-1:0][2:0]  rx_cnd,
@@ -133,9 +133,9 @@ index 4ee5be2..93c1556 100644
 +  localparam int PROPORTIONAL_BASE = 16;
 +  localparam int INTEGRAL_BASE = 8;
  
-   // cm * slots bytes a period is an increment of cm * slots * 2^14 / 119, and
-   // 140985 = (2^24 - 1) / 119; the rounding below gives that increment rounded
-@@ -80,6 +83,19 @@ module gmp_dpll
+   // cm * slots bytes a period of 7616 valid words is an increment of
+   // cm * slots * 2^14 / 119 a valid word, and 140985 = (2^24 - 1) / 119; the
+@@ -86,6 +89,19 @@ module gmp_dpll
    logic [CHANNELS-1:0]                    started_q;
    logic [CHANNELS-1:0][PHASE_BITS-1:0]    phase_q;
    logic [CHANNELS-1:0][PHASE_BITS:0]      phase_sum;
@@ -155,7 +155,7 @@ index 4ee5be2..93c1556 100644
  
    // one channel a cycle, round robin. The select is one-hot so that it never
    // names a channel past the contexts, as a 3-bit count could.
-@@ -174,7 +190,7 @@ module gmp_dpll
+@@ -180,7 +196,7 @@ module gmp_dpll
    // feed-forward rounded up, proportional and integral terms
    assign rate_sum = scale_product_q + (scale_product_q >> 24) + 35'd1023;
    assign forward = (PHASE_BITS + 1)'(rate_sum >> 10);
@@ -164,7 +164,7 @@ index 4ee5be2..93c1556 100644
    assign integral_term = (32'($signed(scale_integral)) <<< INTEGRAL_BASE) >>> ki_shift;
    assign correction_sum = 33'(proportional) + 33'(integral_term);
  
-@@ -187,6 +203,7 @@ module gmp_dpll
+@@ -193,6 +209,7 @@ module gmp_dpll
        filter_error_q <= '0;
        filter_size_q <= '0;
        filter_dry_q <= 1'b0;
@@ -172,7 +172,7 @@ index 4ee5be2..93c1556 100644
      end else begin
        filter_valid_q <= scale_valid_q && (restart_mask & scale_select_q) == '0;
        filter_select_q <= scale_select_q;
-@@ -195,6 +212,7 @@ module gmp_dpll
+@@ -201,6 +218,7 @@ module gmp_dpll
        filter_error_q <= scale_error_q;
        filter_size_q <= scale_size_q;
        filter_dry_q <= scale_dry_q;
@@ -180,7 +180,7 @@ index 4ee5be2..93c1556 100644
      end
    end
  
-@@ -219,10 +237,10 @@ module gmp_dpll
+@@ -238,10 +256,10 @@ module gmp_dpll
    // the integrator stops where it would drive the rate further into a limit
    assign integral_sign = filter_integral[INTEGRAL_BITS-1];
    assign integral_sum = $signed({integral_sign, filter_integral})
@@ -193,7 +193,7 @@ index 4ee5be2..93c1556 100644
        integral_next = filter_integral;
      end else if (integral_sum > (INTEGRAL_BITS + 1)'(INTEGRAL_CEILING)) begin
        integral_next = INTEGRAL_CEILING;
-@@ -279,6 +297,86 @@ module gmp_dpll
+@@ -303,6 +321,86 @@ module gmp_dpll
      assign started_q[channel] = started_value_q;
    end
  
@@ -281,10 +281,10 @@ index 4ee5be2..93c1556 100644
    always_comb begin
      for (int channel = 0; channel < CHANNELS; channel++) begin
 diff --git a/rtl/gmp_extractor.sv b/rtl/gmp_extractor.sv
-index d734a99..1d22890 100644
+index 7c11c62..e712bfb 100644
 --- a/rtl/gmp_extractor.sv
 +++ b/rtl/gmp_extractor.sv
-@@ -26,14 +26,17 @@ module gmp_extractor
+@@ -27,14 +27,17 @@ module gmp_extractor
    output logic                      map_pending,
    output logic [CHANNELS-1:0]       jc_hunt,
    output logic [CHANNELS-1:0]       jc_error_event,
@@ -304,7 +304,7 @@ index d734a99..1d22890 100644
    logic [2:0]                frame_count_q;
    logic                      aligned_q;
    logic [2:0]                frame_index;
-@@ -79,7 +82,7 @@ module gmp_extractor
+@@ -84,7 +87,7 @@ module gmp_extractor
  
    always_ff @(posedge clk) begin
      data_q <= line_rx_data;
@@ -313,7 +313,7 @@ index d734a99..1d22890 100644
    end
  
    // frame index within the multiframe, known from the first multiframe strobe
-@@ -155,8 +158,10 @@ module gmp_extractor
+@@ -160,8 +163,10 @@ module gmp_extractor
      .cm_next        (cm_next),
      .cm_double_next (cm_double_next),
      .hunt           (jc_hunt),
@@ -326,7 +326,7 @@ index d734a99..1d22890 100644
    );
  
    // data or stuff for both halves, per channel. A restart falls on a multiframe
-@@ -302,7 +307,8 @@ module gmp_extractor
+@@ -307,7 +312,8 @@ module gmp_extractor
      .write_address    (write_address),
      .write_data       (write_data),
      .demap_write_ptr  (demap_write_ptr),
@@ -754,10 +754,10 @@ index df221ec..830ef33 100644
 +
  endmodule
 diff --git a/rtl/sado_gmp.sv b/rtl/sado_gmp.sv
-index 8bb34e3..77fa600 100644
+index a26db80..d876b33 100644
 --- a/rtl/sado_gmp.sv
 +++ b/rtl/sado_gmp.sv
-@@ -107,6 +107,11 @@ module sado_gmp
+@@ -110,6 +110,11 @@ module sado_gmp
    logic [CHANNELS-1:0]       map_empty_event;
    logic [CHANNELS-1:0]       demap_full_event;
    logic [CHANNELS-1:0]       demap_empty_event;
@@ -769,7 +769,7 @@ index 8bb34e3..77fa600 100644
  
    // chains are stitched in the layout
    assign scan_out = 8'd0;
-@@ -145,7 +150,8 @@ module sado_gmp
+@@ -148,7 +153,8 @@ module sado_gmp
    );
  
    gmp_regfile #(
@@ -779,7 +779,7 @@ index 8bb34e3..77fa600 100644
    ) u_regs (
      .clk               (clk),
      .rst_n             (rst_core_n),
-@@ -167,6 +173,9 @@ module sado_gmp
+@@ -170,6 +176,9 @@ module sado_gmp
      .demap_full_event  (demap_full_event),
      .demap_empty_event (demap_empty_event),
      .jc_hunt           (jc_hunt),
@@ -789,7 +789,7 @@ index 8bb34e3..77fa600 100644
      .map_written       (map_written),
      .nominal_cm        (nominal_cm),
      .fill_shift        (fill_shift),
-@@ -215,7 +224,9 @@ module sado_gmp
+@@ -221,7 +230,9 @@ module sado_gmp
      .fill_shift    (fill_shift),
      .tx_cm_cur       (tx_cm_cur),
      .tx_cm_sent      (tx_cm_sent),
@@ -800,7 +800,7 @@ index 8bb34e3..77fa600 100644
    );
  
    gmp_store u_map_store (
-@@ -246,6 +257,7 @@ module sado_gmp
+@@ -252,6 +263,7 @@ module sado_gmp
      .tx_cm_following (tx_cm_following),
      .coding_enable   (coding_enable),
      .pattern         (pattern),
@@ -808,7 +808,7 @@ index 8bb34e3..77fa600 100644
      .map_write_ptr   (map_write_ptr),
      .map_read_ptr    (map_read_ptr),
      .read_enable     (map_read_enable),
-@@ -290,7 +302,10 @@ module sado_gmp
+@@ -298,7 +310,10 @@ module sado_gmp
      .map_pending      (rx_map_pending),
      .jc_hunt          (jc_hunt),
      .jc_error_event   (jc_error_event),
@@ -820,10 +820,10 @@ index 8bb34e3..77fa600 100644
    );
  
    gmp_store u_demap_store (
-@@ -314,6 +329,9 @@ module sado_gmp
-     .map_sizes    (rx_map_sizes),
+@@ -323,6 +338,9 @@ module sado_gmp
      .restart_mask (rx_restart_mask),
      .demap_fill   (demap_fill),
+     .word_valid   (rx_word_valid),
 +    .taken_words  (taken_words),
 +    .skip_event   (demap_empty_event),
 +    .rx_cnd       (rx_cnd_cur),

@@ -7,6 +7,8 @@ module gmp_cm_gen
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic [CHANNELS-1:0]       accepted,
+  input  logic [CHANNELS-1:0]       store_full,
+  input  logic [CHANNELS-1:0][1:0]  stuff_words,
   input  logic                      window_close,
   input  logic                      boundary,
   input  slot_map_t                 map_cm,
@@ -25,6 +27,14 @@ module gmp_cm_gen
   // region's 32n, so 13 bits hold them
   logic [CHANNELS-1:0][12:0] word_count_q;
   logic [CHANNELS-1:0][12:0] window_words_q;
+
+  // stuff GMP words that the channel sent in the window in cycles in which its
+  // ready was held low by its store fill. A client held back delivers no more
+  // than the line drains, so B alone does not show its rate; n bytes for each
+  // such stuff word are the bytes that the channel could have carried. At most
+  // 2 * 7616 in a window, so 14 bits hold them; the count saturates all the same.
+  logic [CHANNELS-1:0][13:0] held_q;
+  logic [CHANNELS-1:0][13:0] window_held_q;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_count
     logic        count_clk;
@@ -48,6 +58,31 @@ module gmp_cm_gen
     end
 
     assign word_count_q[channel] = count_value_q;
+
+    logic        held_clk;
+    logic [1:0]  held_stuff;
+    logic [13:0] held_value_q;
+
+    assign held_stuff = store_full[channel] ? stuff_words[channel] : 2'd0;
+
+    gmp_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (window_close || ((held_stuff != 2'd0) && (held_value_q[13:1] != 13'h1fff))),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_value_q <= '0;
+      end else if (window_close) begin
+        held_value_q <= {12'b0, held_stuff};
+      end else begin
+        held_value_q <= held_value_q + {12'b0, held_stuff};
+      end
+    end
+
+    assign held_q[channel] = held_value_q;
   end
 
   // state at the close
@@ -81,11 +116,13 @@ module gmp_cm_gen
   always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_words_q <= '0;
+      window_held_q <= '0;
       map_q <= '0;
       fill_q <= '0;
       shift_q <= '0;
     end else begin
       window_words_q <= word_count_q;
+      window_held_q <= held_q;
       map_q <= map_cm;
       shift_q <= fill_shift;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -169,6 +206,7 @@ module gmp_cm_gen
   logic        channel_rule;
   logic [17:0] residual_now;
   logic [12:0] words_now;
+  logic [13:0] held_now;
 
   always_comb begin
     channel_slots = '0;
@@ -182,11 +220,13 @@ module gmp_cm_gen
     channel_rule = 1'b0;
     residual_now = '0;
     words_now = '0;
+    held_now = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (int'(channel_q) == channel) begin
         channel_rule = rule_q[channel];
         residual_now = residual_q[channel];
         words_now = window_words_q[channel];
+        held_now = window_held_q[channel];
       end
     end
   end
@@ -194,6 +234,7 @@ module gmp_cm_gen
   // step 0: the channel's state
   logic [17:0] gathered_residual_q;
   logic [12:0] gathered_words_q;
+  logic [13:0] gathered_held_q;
   logic [5:0]  gathered_fill_q;
   logic [3:0]  slots_q;
   logic        gather_clk;
@@ -209,11 +250,13 @@ module gmp_cm_gen
     if (!rst_n) begin
       gathered_residual_q <= '0;
       gathered_words_q <= '0;
+      gathered_held_q <= '0;
       gathered_fill_q <= '0;
       slots_q <= '0;
     end else begin
       gathered_residual_q <= residual_now;
       gathered_words_q <= words_now;
+      gathered_held_q <= held_now;
       gathered_fill_q <= fill_q[lowest_slot];
       slots_q <= channel_slots;
     end
@@ -227,12 +270,18 @@ module gmp_cm_gen
   assign fill_error = $signed({1'b0, gathered_fill_q}) - 7'sd16;
   assign error = ((14'(fill_error) * $signed({10'b0, slots_q})) <<< 4) >>> shift_q;
 
-  // step 2: R + B + the shifted error
+  // step 1 also: n bytes for each held stuff word
+  logic [17:0] held_bytes;
+  logic [17:0] held_bytes_q;
+
+  assign held_bytes = 18'(gathered_held_q) * 18'(slots_q);
+
+  // step 2: R + B + the held bytes + the shifted error
   logic signed [22:0] sum;
   logic signed [22:0] sum_q;
 
   assign sum = $signed({5'b0, gathered_residual_q}) + $signed({6'b0, gathered_words_q, 4'b0})
-             + 23'(error_q);
+             + $signed({5'b0, held_bytes_q}) + 23'(error_q);
 
   // step 3: clamp to [0, 2 Pserver n], then divide
   logic [17:0] ceiling;
@@ -272,6 +321,7 @@ module gmp_cm_gen
       channel_q <= '0;
       step_q <= '0;
       error_q <= '0;
+      held_bytes_q <= '0;
       sum_q <= '0;
       over_q <= 1'b0;
       remainder_q <= '0;
@@ -296,6 +346,7 @@ module gmp_cm_gen
         end
         5'd1: begin
           error_q <= error;
+          held_bytes_q <= held_bytes;
         end
         5'd2: begin
           sum_q <= sum;

@@ -31,7 +31,8 @@ module gmp_distributor
   output logic [CHANNELS-1:0]       start_mask,
   output logic [CHANNELS-1:0]       restart_mask,
   output logic                      map_pending,
-  output logic [CHANNELS-1:0]       map_empty_event
+  output logic [CHANNELS-1:0]       map_empty_event,
+  output logic [CHANNELS-1:0][1:0]  stuff_words
 );
 
   // line request registers
@@ -286,6 +287,15 @@ module gmp_distributor
       .d1             (data_second[channel]),
       .count          (data_count[channel])
     );
+  end
+
+  // stuff GMP words of each channel in the word whose data count is out
+  // (two a valid word less the data words); the Cm generator counts them while
+  // the channel's client is held back
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      stuff_words[channel] = stage_valid[6] ? 2'd2 - data_count[channel] : 2'd0;
+    end
   end
 
   // slot loop

@@ -10,6 +10,7 @@ module gmp_dpll
   input  logic [CHANNELS-1:0][3:0]  map_sizes,
   input  logic [CHANNELS-1:0]       restart_mask,
   input  logic [CHANNELS-1:0][9:0]  demap_fill,
+  input  logic                      word_valid,
   input  logic [3:0]                kp_shift,
   input  logic [3:0]                ki_shift,
   output logic [CHANNELS-1:0]       read_request
@@ -20,9 +21,10 @@ module gmp_dpll
   localparam int PROPORTIONAL_BASE = 20;
   localparam int INTEGRAL_BASE = 12;
 
-  // cm * slots bytes a period is an increment of cm * slots * 2^14 / 119, and
-  // 140985 = (2^24 - 1) / 119; the rounding below gives that increment rounded
-  // up, exact at full rate (cm * slots = 121856 is one word a cycle)
+  // cm * slots bytes a period of 7616 valid words is an increment of
+  // cm * slots * 2^14 / 119 a valid word, and 140985 = (2^24 - 1) / 119; the
+  // rounding below gives that increment rounded up, exact at full rate
+  // (cm * slots = 121856 is one word a valid word)
   localparam logic [17:0] RATE_SCALE = 18'd140985;
 
   localparam logic signed [INTEGRAL_BITS-1:0] INTEGRAL_FLOOR = -(1 << (INTEGRAL_BITS - 1));
@@ -68,6 +70,9 @@ module gmp_dpll
   logic                      low;
   logic                      high;
   logic [PHASE_BITS:0]       increment;
+  logic                      idle_low;
+  logic                      idle_high;
+  logic [PHASE_BITS:0]       idle_increment;
   logic [INTEGRAL_BITS-1:0]  filter_integral;
   logic                      integral_sign;
   logic signed [INTEGRAL_BITS:0]   integral_sum;
@@ -76,6 +81,7 @@ module gmp_dpll
   logic [CHANNELS-1:0]       write_back;
   logic [CHANNELS-1:0]       context_clk;
   logic [CHANNELS-1:0][PHASE_BITS:0]      increment_q;
+  logic [CHANNELS-1:0][PHASE_BITS:0]      idle_increment_q;
   logic [CHANNELS-1:0][INTEGRAL_BITS-1:0] integral_q;
   logic [CHANNELS-1:0]                    started_q;
   logic [CHANNELS-1:0][PHASE_BITS-1:0]    phase_q;
@@ -198,13 +204,19 @@ module gmp_dpll
     end
   end
 
-  // the nco never runs faster than the channel's slots can carry (slots / 8
-  // words a cycle), so that the channels together never ask for more than one
-  // word a cycle; a channel at full rate is only ever slowed
+  // The feed-forward is added only in cycles with a valid receive word, so
+  // that n * cm bytes are spread over a line period of 7616 valid words at any
+  // valid rate; the loop filter's terms are added in every cycle. Each NCO
+  // keeps two increments, one for each kind of cycle. The nco never runs
+  // faster than the channel's slots can carry (slots / 8 words a cycle), so
+  // that the channels together never ask for more than one word a cycle; a
+  // channel at full rate is only ever slowed
   assign ceiling = {filter_size_q, 21'd0};
   assign total = $signed({10'b0, filter_forward_q}) + 35'(filter_correction_q);
   assign low = (total < 0);
   assign high = (total > $signed({10'b0, ceiling}));
+  assign idle_low = (filter_correction_q < 0);
+  assign idle_high = (35'(filter_correction_q) > $signed({10'b0, ceiling}));
 
   always_comb begin
     if (low) begin
@@ -213,6 +225,13 @@ module gmp_dpll
       increment = ceiling;
     end else begin
       increment = total[PHASE_BITS:0];
+    end
+    if (idle_low) begin
+      idle_increment = '0;
+    end else if (idle_high) begin
+      idle_increment = ceiling;
+    end else begin
+      idle_increment = filter_correction_q[PHASE_BITS:0];
     end
   end
 
@@ -255,26 +274,31 @@ module gmp_dpll
     );
 
     logic [PHASE_BITS:0]    increment_value_q;
+    logic [PHASE_BITS:0]    idle_increment_value_q;
     logic [INTEGRAL_BITS-1:0] integral_value_q;
     logic                   started_value_q;
 
     always_ff @(posedge context_clk[channel] or negedge rst_n) begin
       if (!rst_n) begin
         increment_value_q <= '0;
+        idle_increment_value_q <= '0;
         integral_value_q <= '0;
         started_value_q <= 1'b0;
       end else if (restart_mask[channel] || !(started_value_q || start) || (started_value_q && filter_dry_q)) begin
         increment_value_q <= '0;
+        idle_increment_value_q <= '0;
         integral_value_q <= '0;
         started_value_q <= 1'b0;
       end else begin
         increment_value_q <= started_value_q ? increment : '0;
+        idle_increment_value_q <= started_value_q ? idle_increment : '0;
         integral_value_q <= started_value_q ? integral_next : '0;
         started_value_q <= 1'b1;
       end
     end
 
     assign increment_q[channel] = increment_value_q;
+    assign idle_increment_q[channel] = idle_increment_value_q;
     assign integral_q[channel] = integral_value_q;
     assign started_q[channel] = started_value_q;
   end
@@ -282,7 +306,8 @@ module gmp_dpll
   // numerically controlled oscillators: a carry is one client word
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      phase_sum[channel] = {1'b0, phase_q[channel]} + increment_q[channel];
+      phase_sum[channel] = {1'b0, phase_q[channel]}
+          + (word_valid ? increment_q[channel] : idle_increment_q[channel]);
     end
   end
 

@@ -23,6 +23,7 @@ module gmp_extractor
   output logic [CHANNELS-1:0][3:0]  map_sizes,
   output logic [CHANNELS-1:0]       restart_mask,
   output logic                      boundary,
+  output logic                      word_valid,
   output logic                      map_pending,
   output logic [CHANNELS-1:0]       jc_hunt,
   output logic [CHANNELS-1:0]       jc_error_event,
@@ -76,6 +77,10 @@ module gmp_extractor
       mframe_q <= line_rx_mframe;
     end
   end
+
+  // a valid receive word in the port register, which paces clock recovery's
+  // feed-forward
+  assign word_valid = valid_q;
 
   always_ff @(posedge clk) begin
     data_q <= line_rx_data;

@@ -17,7 +17,8 @@ module gmp_ingress
   output logic [7:0]          write_address,
   output logic [127:0]        write_data,
   output logic [7:0][5:0]     map_write_ptr,
-  output logic [CHANNELS-1:0] accepted
+  output logic [CHANNELS-1:0] accepted,
+  output logic [CHANNELS-1:0] store_full
 );
 
   // input registers
@@ -522,6 +523,7 @@ module gmp_ingress
   // the port now and the next word), one entry each at most, so a fill of 24
   // keeps every write within the region's 31 entries.
   logic [7:0]          fill_ok;
+  logic [7:0]          fill_limit;
   logic [CHANNELS-1:0] ready_next;
 
   always_comb begin
@@ -529,10 +531,16 @@ module gmp_ingress
       logic [5:0] fill;
       fill = write_ptr[slot] - map_read_ptr[slot];
       fill_ok[slot] = fill <= 6'(ENTRIES_PER_SLOT - 8);
+      fill_limit[slot] = fill >= 6'(ENTRIES_PER_SLOT - 8);
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       ready_next[channel] = (channel_count_q[channel] != 4'd0) && !restarting8[channel]
                          && ((~channel_slots_q[channel] | fill_ok) == 8'hff);
+      // a region of the channel at the ready limit or above, where the ready
+      // stays low or is low again after each word: the Cm generator takes the
+      // client as held back
+      store_full[channel] = (channel_count_q[channel] != 4'd0) && !restarting8[channel]
+                         && ((channel_slots_q[channel] & fill_limit) != 8'h00);
     end
   end
 

@@ -75,6 +75,8 @@ module sado_gmp
   logic [CHANNELS-1:0][13:0] tx_cm_sent;
   logic [CHANNELS-1:0][13:0] tx_cm_following;
   logic [CHANNELS-1:0]       accepted;
+  logic [CHANNELS-1:0]       store_full;
+  logic [CHANNELS-1:0][1:0]  stuff_words;
 
   logic                      map_write_enable;
   logic [7:0]                map_write_address;
@@ -88,6 +90,7 @@ module sado_gmp
   slot_map_t                 rx_map_eff;
   logic [CHANNELS-1:0][3:0]  rx_map_sizes;
   logic [CHANNELS-1:0]       rx_restart_mask;
+  logic                      rx_word_valid;
   logic                      rx_map_pending;
   logic [CHANNELS-1:0][13:0] rx_cm_cur;
 
@@ -194,7 +197,8 @@ module sado_gmp
     .write_address   (map_write_address),
     .write_data      (map_write_data),
     .map_write_ptr   (map_write_ptr),
-    .accepted        (accepted)
+    .accepted        (accepted),
+    .store_full      (store_full)
   );
 
   gmp_cm_gen #(
@@ -204,6 +208,8 @@ module sado_gmp
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .accepted      (accepted),
+    .store_full    (store_full),
+    .stuff_words   (stuff_words),
     .window_close  (tx_window_close),
     .boundary      (tx_boundary),
     .map_cm        (tx_map_cm),
@@ -260,7 +266,8 @@ module sado_gmp
     .start_mask      (tx_start_mask),
     .restart_mask    (tx_restart_mask),
     .map_pending     (tx_map_pending),
-    .map_empty_event (map_empty_event)
+    .map_empty_event (map_empty_event),
+    .stuff_words     (stuff_words)
   );
 
   // demapper
@@ -287,6 +294,7 @@ module sado_gmp
     .map_sizes        (rx_map_sizes),
     .restart_mask     (rx_restart_mask),
     .boundary         (),
+    .word_valid       (rx_word_valid),
     .map_pending      (rx_map_pending),
     .jc_hunt          (jc_hunt),
     .jc_error_event   (jc_error_event),
@@ -314,6 +322,7 @@ module sado_gmp
     .map_sizes    (rx_map_sizes),
     .restart_mask (rx_restart_mask),
     .demap_fill   (demap_fill),
+    .word_valid   (rx_word_valid),
     .kp_shift     (kp_shift),
     .ki_shift     (ki_shift),
     .read_request (read_request)

@@ -9,6 +9,10 @@ module cm_gen_tb;
   localparam int REGION_ENTRIES = ENTRIES_PER_SLOT;
   localparam int GAIN_SHIFT = 2;
   localparam int HELD_ENTRIES = 28;
+  // the ingress holds ready low above this many entries a slot, and the Cm generator counts stuff
+  // words while a region is at it or above
+  localparam int READY_LIMIT = ENTRIES_PER_SLOT - 8;
+  localparam int HELD_SATURATION = 16383;
   localparam int SLOW_PERIODS = 120;
   localparam int STOP_PERIODS = 6;
   localparam int REPORT_LIMIT = 20;
@@ -23,6 +27,8 @@ module cm_gen_tb;
   logic                      rst_n;
   logic                      scan_en;
   logic [CHANNELS-1:0]       accepted;
+  logic [CHANNELS-1:0]       store_full;
+  logic [CHANNELS-1:0][1:0]  stuff_words;
   logic                      window_close;
   logic                      boundary;
   slot_map_t                 map_cm;
@@ -53,6 +59,9 @@ module cm_gen_tb;
   int words_last [CHANNELS];
   int held [CHANNELS];
   int fill_bytes [CHANNELS];
+  real fill_level [CHANNELS];
+  int held_count [CHANNELS];
+  bit empty_now [CHANNELS];
   bit [CHANNELS-1:0] starting;
 
   // reference of the Cm rule
@@ -91,8 +100,9 @@ module cm_gen_tb;
     return count;
   endfunction
 
-  // the Cm rule, from the inputs of one close
-  function automatic void reference_close(int channel, int bytes, int entries);
+  // the Cm rule, from the inputs of one close; held_words is the window's count of stuff GMP words
+  // sent while the ready was held low by the fill, each of which counts as n bytes
+  function automatic void reference_close(int channel, int bytes, int entries, int held_words);
     int n;
     int error;
     int total;
@@ -111,7 +121,7 @@ module cm_gen_tb;
       residual[channel] = 0;
     end else begin
       error = 16 * n * entries - 256 * n;
-      total = residual[channel] + bytes + (error >>> GAIN_SHIFT);
+      total = residual[channel] + bytes + n * held_words + (error >>> GAIN_SHIFT);
       if (total < 0)
         total = 0;
       if (total > 2 * PSERVER * n)
@@ -123,26 +133,45 @@ module cm_gen_tb;
     end
   endfunction
 
-  // store model: the client's bytes in, Cm·n bytes a period out, 512n bytes a region
-  function automatic void update_fill(int channel);
+  // store model, a cycle at a time: the client's bytes of the window in, Cm·n bytes a period out,
+  // 512n bytes a region. Cycle t of a period stands for line word t, whose stuff GMP words at the
+  // current Cm are counted for the rule while the fill is at the ready limit or above.
+  function automatic void update_fill(int channel, int length, int cycle);
+    int stuff;
     int n;
-    int level;
     n = slots_of(channel);
     if (n == 0) begin
+      fill_level[channel] = 0.0;
       fill_bytes[channel] = 0;
+      store_full[channel] = 1'b0;
       return;
     end
-    level = fill_bytes[channel] + 16 * words_last[channel] - int'(tx_cm_cur[channel]) * n;
     if (held[channel] >= 0) begin
-      level = 16 * n * held[channel];
-    end else if (level < 0) begin
-      empty_periods[channel]++;
-      zero_bytes[channel] += -level;
-      level = 0;
-    end else if (level > 16 * n * REGION_ENTRIES) begin
-      level = 16 * n * REGION_ENTRIES;
+      fill_level[channel] = 16.0 * n * held[channel];
+    end else begin
+      fill_level[channel] += (16.0 * words_last[channel] - real'(tx_cm_cur[channel]) * n) / length;
+      if (fill_level[channel] < 0.0) begin
+        empty_now[channel] = 1'b1;
+        zero_bytes[channel] += longint'(-fill_level[channel] + 0.5);
+        fill_level[channel] = 0.0;
+      end else if (fill_level[channel] > 16.0 * n * REGION_ENTRIES) begin
+        fill_level[channel] = 16.0 * n * REGION_ENTRIES;
+      end
     end
-    fill_bytes[channel] = level;
+    fill_bytes[channel] = int'($floor(fill_level[channel]));
+    store_full[channel] = fill_bytes[channel] / (16 * n) >= READY_LIMIT;
+    stuff = 2 - int'(gmp_data(2 * cycle + 1, int'(tx_cm_cur[channel])))
+              - int'(gmp_data(2 * cycle + 2, int'(tx_cm_cur[channel])));
+    stuff_words[channel] = 2'(stuff);
+    if (store_full[channel]) begin
+      held_count[channel] += stuff;
+      if (held_count[channel] > HELD_SATURATION)
+        held_count[channel] = HELD_SATURATION;
+    end
+  endfunction
+
+  function automatic bit gmp_data(longint j, int cm);
+    return ((j * longint'(cm)) % PSERVER) < cm;
   endfunction
 
   // one count window: the close, the boundary after it, then the rest of the period
@@ -150,6 +179,7 @@ module cm_gen_tb;
     int accepted_count [CHANNELS];
     int entries;
     int pointer;
+    int held_cycles;
     for (int cycle = 0; cycle < length; cycle++) begin
       @(negedge clk);
       window_close = (cycle == 0);
@@ -165,7 +195,9 @@ module cm_gen_tb;
         for (int s = 0; s < SLOTS; s++)
           map_cm[s] = (owner[s] >= 0) ? {1'b1, 3'(owner[s])} : 4'b0;
         for (int c = 0; c < CHANNELS; c++) begin
-          update_fill(c);
+          if (empty_now[c])
+            empty_periods[c]++;
+          empty_now[c] = 1'b0;
           entries = (slots_of(c) == 0) ? 0 : fill_bytes[c] / (16 * slots_of(c));
           fill_now[c] = entries;
           for (int s = 0; s < SLOTS; s++) begin
@@ -175,7 +207,9 @@ module cm_gen_tb;
               map_write_ptr[s] = 6'(pointer + entries);
             end
           end
-          reference_close(c, 16 * words_last[c], entries);
+          held_cycles = held_count[c];
+          held_count[c] = 0;
+          reference_close(c, 16 * words_last[c], entries, held_cycles);
           words_last[c] = words[c];
           accepted_count[c] = 0;
         end
@@ -206,6 +240,7 @@ module cm_gen_tb;
         accepted[c] = accepted_count[c] < words_last[c];
         if (accepted[c])
           accepted_count[c]++;
+        update_fill(c, length, cycle);
       end
     end
   endtask
@@ -329,6 +364,8 @@ module cm_gen_tb;
   initial begin
     rst_n = 1'b0;
     accepted = '0;
+    store_full = '0;
+    stuff_words = '0;
     window_close = 1'b0;
     boundary = 1'b0;
     map_cm = '0;
@@ -343,6 +380,9 @@ module cm_gen_tb;
       words_last[c] = 0;
       held[c] = -1;
       fill_bytes[c] = 0;
+      fill_level[c] = 0.0;
+      held_count[c] = 0;
+      empty_now[c] = 1'b0;
       residual[c] = 0;
       nominal_left[c] = 0;
       expected_cm[c] = 0;

@@ -27,6 +27,7 @@ module dpll_detector_tb;
   logic [CHANNELS-1:0][3:0]  map_sizes;
   logic [CHANNELS-1:0]       restart_mask;
   logic [CHANNELS-1:0][9:0]  demap_fill;
+  logic                      word_valid;
   logic [CHANNELS-1:0][1:0]  taken_words;
   logic [CHANNELS-1:0]       skip_event;
   logic [CHANNELS-1:0][2:0]  rx_cnd;
@@ -57,6 +58,8 @@ module dpll_detector_tb;
     rx_cnd[CHANNEL] = 3'(RESIDUAL);
     demap_fill = '0;
     demap_fill[CHANNEL] = 10'(16 * SLOTS_USED);
+    // a line valid on every cycle, so that the held increment is added in every cycle
+    word_valid = 1'b1;
     map_sizes = '0;
     map_sizes[CHANNEL] = 4'(SLOTS_USED);
   end

@@ -312,8 +312,9 @@ while {[llength $waiting] > 0} {
 }
 
 # corridors: the buses between a gap and the channel of the pair beside it run along the inner macro's side, so no
-# cells stand there
-set corridor_width 36.0
+# cells stand there. At 36 um the demap pairs' buses overflowed global routing at both mouths in the ΣCnD revision
+# (run r26); 44 um leaves them room in both revisions
+set corridor_width 44.0
 foreach {store side} $stores {
   if {$side eq "west"} {
     set x0 $column_x0

@@ -101,14 +101,15 @@ Line format
 
 Both line streams carry the OPU2 payload area in words of 16 bytes. A word
 counts only when its ``valid`` is 1, and words with ``valid`` at 0 carry
-nothing. A frame is 952 valid words, and a multiframe of 8 frames (7616 valid
-words) is one GMP period. ``*_frame`` is 1 with ``valid`` on the first word of
-each frame, and ``*_mframe`` is 1 with ``valid`` and ``*_frame`` on the first
-word of frame 0. The frame index f (0 to 7) counts frame strobes from the
-``mframe`` strobe, and the word index w (0 to 951) counts the valid words of a
-frame from its strobe word. The block assumes this format and does not check
-it. After a core reset, no window close or multiframe boundary occurs before
-the first ``mframe`` strobe.
+nothing. A stream may be valid in any pattern, up to every cycle. An OTU2 line
+at 137.5 MHz is valid on about 57% of the cycles. A frame is 952 valid words,
+and a multiframe of 8 frames (7616 valid words) is one GMP period. ``*_frame``
+is 1 with ``valid`` on the first word of each frame, and ``*_mframe`` is 1 with
+``valid`` and ``*_frame`` on the first word of frame 0. The frame index f (0 to
+7) counts frame strobes from the ``mframe`` strobe, and the word index w (0 to
+951) counts the valid words of a frame from its strobe word. The block assumes
+this format and does not check it. After a core reset, no window close or
+multiframe boundary occurs before the first ``mframe`` strobe.
 
 The multiframe boundary is the ``mframe`` word itself, which is the first word
 of the new period. The window close is the first word of frame 7 (the word with
@@ -143,6 +144,26 @@ word 0, bytes 2 and 3 in bytes 10 and 13 of word 0, and bytes 4 and 5 in bytes
 
 Stuff bytes, bytes of unallocated slots and data positions that the mapper
 store cannot fill are sent as 0x00.
+
+Accepted bytes reach the mapper store in whole entries of 16 bytes a slot, so
+up to 15 bytes a slot can wait in the ingress, and a data position whose byte
+waits there is sent as 0x00. The first entry of the slot of rank r takes
+16 − o of the slot's bytes, where o is the offset below, and each later entry
+takes 16, so that the 16 bytes of a client word never complete entries of two
+slots at once:
+
+=====  ==============================
+n      o for ranks 0 to n−1
+=====  ==============================
+1      0
+2      0, 8
+3      0, 11, 6
+4      0, 4, 8, 12
+5      0, 13, 10, 7, 4
+6      0, 8, 3, 11, 6, 14
+7      0, 7, 14, 5, 12, 3, 10
+8      0, 2, 4, 6, 8, 10, 12, 14
+=====  ==============================
 
 Transmit timing
 ---------------
@@ -344,16 +365,34 @@ carry the sent Cm. ``TX_CM[c]`` and ``RX_CM[c]`` read the current Cm of each
 direction.
 
 The transmit Cm is computed by a sigma-delta per channel. Its count window runs
-from one transmit window close to the next, and B is the number of client
-bytes accepted for the channel in the window (16 for each accepted word). At
-each window close, for a channel with n slots in the next-period map:
+from one transmit window close to the next. B is the number of client bytes
+accepted for the channel in the window (16 for each accepted word), and S is
+the number of stuff GMP words that the channel sends in the window in cycles
+in which the mapper store region of one of its slots holds 24 entries or more,
+where its ready bit is 0 or falls again after each word (Client buses,
+Input). At each window close, for a channel with n slots in the next-period
+map:
 
 #. e = F − 256·n, where F is the mapper store fill of the channel in bytes
    (the entries held in the region of its lowest slot, times 16·n).
-#. R = R + B + (e >>> G), where >>> is an arithmetic right shift and G is
-   ``GAINS.fill_shift``.
+#. R = R + B + n·S + (e >>> G), where >>> is an arithmetic right shift and G
+   is ``GAINS.fill_shift``.
 #. R is clamped to the range 0 to 2·Pserver·n.
 #. Cm = min(Pserver, floor(R/n)), and then R = min(R − Cm·n, n − 1).
+
+There the client is held back, and B counts only the bytes that the line
+drains, whatever the client's rate. n·S adds the bytes that the channel could
+have carried in those cycles, so that a window in which the client was held
+back gives about the client's rate or more, and one in which it was held back
+throughout gives Pserver. A channel at Pserver sends no stuff, so S adds
+nothing there. A constant-rate client at up to 95% of n·Pserver bytes a period
+that starts after its channel or resumes after a pause is held back for less
+than 3⅛ periods from the first cycle in which it is held back. The channel then
+runs faster than the client for about three periods, so that its store runs
+empty and data positions are sent as 0x00 (``MAP_EMPTY[c]`` counts), as after a
+start with ``NOMINAL_CM[c]`` above the client's rate, and the rule brings Cm
+within 32 of the client's rate at half fill within about ten periods of the
+client's start.
 
 The limit on the carried R acts only when Cm is clamped to Pserver, and it
 drops the excess of a client that runs faster than the channel. Carried over,
@@ -392,10 +431,10 @@ next-period map of that close, so it never exceeds 7 and always fits the
 * At the close of a take, at the three nominal closes after it, for a channel
   with no slots and after a core reset, R is set to 0.
 
-B is a whole number of 16-byte words and, for ``fill_shift`` of 4 or less,
-e >>> G is a multiple of n. A channel of 1, 2, 4 or 8 slots therefore only
-carries 0, or n − 1 after a clamp at Pserver, and only channels of 3, 5, 6 or
-7 slots carry other values.
+B is a whole number of 16-byte words, n·S is a multiple of n and, for
+``fill_shift`` of 4 or less, e >>> G is a multiple of n. A channel of 1, 2, 4
+or 8 slots therefore only carries 0, or n − 1 after a clamp at Pserver, and
+only channels of 3, 5, 6 or 7 slots carry other values.
 
 Transmit
 --------
@@ -521,15 +560,18 @@ source, with the byte-resolution detector of clock recovery and ΣCnD in the
 loop. It is defined on the ports only, so that the same run measures the RTL
 and the netlist of either revision. The run ``test=read_phase`` gives channel 0
 slots 0 to 6 (n = 7) with ``NOMINAL_CM[0]`` at 12,000, and its source offers
-84,003.5 bytes a period (12,000.5 GMP words). ``line_tx_valid`` is 1 on every
+84,003.5 bytes a period (12,000.5 GMP words) from 160 valid words before B3,
+its first word included. That leaves the mapper region of slot 0 at 12 entries
+at B3 and at 14 at the boundaries after it. ``line_tx_valid`` is 1 on every
 cycle, the line is looped back, and ``client_out_ready`` is 1. ``GAINS`` is
 written as 0x044F, which keeps the reset gains of clock recovery and sets
 ``fill_shift`` to 15. The Cm generator then runs as a plain sigma-delta of the
-source's bytes, and the carried ΣCnD steps through the values 0 to 6. With
-the reset fill gain of 1/4 the fill term moves R in steps of 28 bytes whenever
-the mapper fill crosses an entry, and the figure then reads between 27 and 91
-bytes on the base revision depending on the window, which says nothing about
-the receive side.
+source's bytes while the mapper fill stays at or above half, because e >>> 15
+is −1 below it, and the carried ΣCnD steps through the values 0 to 6. With the
+reset fill gain of 1/4 the fill term moves R in steps of 28 bytes whenever the
+mapper fill crosses an entry, and the figure then reads between 27 and 91 bytes
+on the base revision depending on the window, which says nothing about the
+receive side.
 
 For the k-th transfer of channel 0 on ``client_out`` in the window, at rising
 edge t_k, the testbench takes
@@ -541,16 +583,16 @@ edge t_k, the testbench takes
 in bytes, where r = 84,003.5 / 7,616 bytes a cycle is the source rate and t_0
 is the edge of the first transfer in the window (k = 0). The window opens at
 the first transfer after the receive multiframe boundary that comes 6 periods
-after the channel's receive restart, and it covers the transfers of the next
-4 whole receive periods (30,464 cycles). By then the Cm generator has run the
-rule for two periods, and clock recovery, with a time constant of about 4,500
-cycles, has settled since the first data period. Four periods hold one cycle of
-the usual Cm pattern (12,000 three times and 12,002 once) and four values of
-ΣCnD. Longer windows take in the slow wander of the Cm generator's R,
+after the channel's receive restart, and it covers the transfers of the next 4
+whole receive periods (30,464 cycles). By then the Cm generator has run the
+rule for two periods, and clock recovery, with a natural period of about 3,900
+cycles (Registers), has settled since the first data period. Four periods hold
+one cycle of the usual Cm pattern (12,000 three times and 12,002 once) and four
+values of ΣCnD. Longer windows take in the slow wander of the Cm generator's R,
 which is the mapper's and not the detector's (on the ΣCnD revision the figure
 reads 26.3 bytes over 8 periods from the same start, and 37.2 bytes over 16
-periods from 10 periods after the restart). The figure is the largest
-φ_k less the smallest, printed with one decimal as
+periods from 10 periods after the restart). The figure is the largest φ_k less
+the smallest, printed with one decimal as
 ``FIGURE read_phase_pp_bytes <value>``. The testbench reads no register of the
 revision in this run, so the base revision runs it unchanged.
 
@@ -590,7 +632,7 @@ it never depends on the inputs of the same cycle. Bit c is 0 in these cases:
   no channel's stream or counter sees it.
 * Channel c has no slot in the transmit effective map.
 * Channel c is restarting after a slot map change.
-* The mapper store regions of channel c are near full.
+* A mapper store region of channel c holds more than 24 of its 32 entries.
 * The core is in reset, and in the first cycle after it leaves reset.
 
 The block never accepts a word that it cannot store.
@@ -609,12 +651,14 @@ stream byte 16k + b of that channel.
 
 The output words of a channel are paced by its NCO in clock recovery, and each
 NCO overflow asks for one word. A request that cannot be sent at once, because
-the output is holding a word or another channel has its turn, stays pending.
-A channel holds up to three pending requests. Channels with pending requests
-are served in an order that the block chooses, at one word a cycle. Clock
-recovery keeps each channel's demap fill near 256 bytes per slot. With
-``client_out_ready`` held at 1 in sustained operation, no event counter moves
-once the Cm and clock recovery loops have settled.
+the output is holding a word or another channel has its turn, stays pending. A
+channel holds up to three pending requests. Channels with pending requests are
+served in an order that the block chooses, at one word a cycle. Clock recovery
+keeps each channel's demap fill near 256 bytes per slot. An NCO reads at most
+n/8 words a cycle, so a fill that an output stall raised comes back only while
+the channel's rate is below that. On a line valid on every cycle a channel at
+Pserver keeps it. With ``client_out_ready`` held at 1 in sustained operation,
+no event counter moves once the Cm and clock recovery loops have settled.
 
 The start and dry rules use the fill in client words, which is the demap
 store's count of complete entries in the region of the channel's lowest slot,
@@ -624,11 +668,13 @@ counted. A channel's NCO makes no request until this fill reaches 14·n words
 phase 0. When the fill is 0 the NCO stops and loses its phase and integrator,
 and it starts again by the same rule.
 
-Each NCO's increment is a feed-forward term, n·Cm bytes of the current
-receive Cm spread over a line period, plus the terms of the loop filter. With
-``kp_shift`` and ``ki_shift`` at 15 the filter's terms are negligible, so a
-channel with ``client_out_ready`` at 1 sends n·Cm/16 words in each line
-period, within 2 words.
+Each NCO adds a feed-forward term in each cycle with a valid receive word,
+n·Cm bytes of the current receive Cm spread over the 7616 valid words of a
+line period, and the terms of the loop filter in every cycle. Each cycle's sum
+is held to 0 to n/8 words. With ``kp_shift`` and ``ki_shift`` at 15 the
+filter's terms are negligible, so a channel with ``client_out_ready`` at 1
+sends n·Cm/16 words in each line period, within 2 words, whatever the pattern
+of valid words.
 
 
 Store events
@@ -648,7 +694,9 @@ counts the event in a register of the channel:
      - Counter
    * - Mapper region empty
      - A data position of the channel whose slot has no byte is sent as 0x00,
-       and the slot does not advance. The far end takes the byte as data.
+       and the slot does not advance. The far end takes the byte as data. A
+       byte that waits in the ingress for its entry (Client bytes) is not yet
+       the slot's.
      - ``MAP_EMPTY[c]``, at most one count a cycle
    * - Demap region full
      - If any slot of the channel cannot take the word's bytes, all of the
@@ -973,9 +1021,12 @@ both revisions.
 
 A counter is 16 bits and saturates at 0xFFFF. A write of any value clears it.
 The reset gains give the Cm generator a fill gain of 1/4 (``fill_shift`` 2),
-which holds a full-rate client at Pserver and settles a constant-rate client
-at half fill, and give clock recovery (``kp_shift`` and ``ki_shift`` 4) a
-damping of about 1.4 and a time constant of about 4,500 cycles.
+which holds a full-rate client at Pserver, within a word (16/n) in a period,
+and settles a constant-rate client at half fill. They give clock recovery
+(``kp_shift`` and ``ki_shift`` 4) a natural frequency of 1/(256·√CHANNELS)
+per cycle and a damping of √CHANNELS/2, from the loop's equations: with the
+six channel contexts built, a natural period of about 3,900 cycles and a
+damping of about 1.2.
 
 
 Resets
@@ -999,7 +1050,9 @@ from its pin. The two resets may be asserted and released in any order.
        words for requests sampled during the reset, and receive words are
        ignored. Registers take their reset values, the maps are empty, every
        Cm is 0 and the store contents are lost. After the reset every transmit
-       word is 0 until a written map is taken.
+       word is 0 until a written map is taken. A ``line_rx`` or ``line_tx``
+       word sampled at the second or third ``clk`` edge after the pin rises
+       may be taken or ignored; from the fourth edge it is taken.
    * - ``rst_n``, seen by the ring
      - The ring side catches the core reset at once and passes it through
        two ``ring_clk`` flip-flops, so its handshake sees the reset within 3
@@ -1015,7 +1068,9 @@ from its pin. The two resets may be asserted and released in any order.
        sent. A request that had crossed to the core may have been performed
        once, and it gets no response. The register file keeps its contents,
        and the core goes on. A header that arrives before the ring side leaves
-       reset is ignored.
+       reset is ignored. A header sampled at the second or third ``ring_clk``
+       edge after the pin rises may be taken or ignored; from the fourth edge
+       it is taken.
    * - either
      - The pass-through passes data in every state, with or without a reset.
 

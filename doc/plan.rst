@@ -35,8 +35,9 @@ find the units by these instance names, so they must be kept.
        queue in the west gap
    * - ``u_cm_gen``
      - ``gmp_cm_gen``
-     - Per channel sigma-delta of accepted client bytes and store fill error
-       against the server rate, giving Cm for each GMP period.
+     - Per channel sigma-delta of accepted client bytes, the bytes that a
+       client held back at the ready limit could not deliver, and store fill
+       error against the server rate, giving Cm for each GMP period.
      - middle
    * - ``u_distributor``
      - ``gmp_distributor``
@@ -181,10 +182,12 @@ given in the interface specification.
 
 Clock recovery uses one phase detector and PI filter, shared in time by the
 channels in round robin. Each channel has its own NCO, whose accumulator is
-added every cycle and whose overflow is one 16-byte egress read. The phase
-detector takes a feed-forward term from Cm·n and the error between the demap
-fill and half of the channel's regions. The gains are right shifts set in the
-``GAINS`` register.
+added every cycle and whose overflow is one 16-byte egress read. The NCO adds
+a feed-forward term from Cm·n in cycles with a valid receive word, so that it
+follows the line period at any valid rate, and the filter's terms in every
+cycle. The phase detector takes the error between the demap fill and half of
+the channel's regions. The gains are right shifts set in the ``GAINS``
+register.
 
 
 Memories
@@ -704,6 +707,20 @@ R20      clock recovery and the egress select channels one-hot,     registers,
          so that no read names a missing context                    synthesis
 =======  =========================================================  ==========
 
+Two more were made for faults of the Cm rule and of clock recovery, each with
+a unit test that failed before it (run r26):
+
+=========================================================  ============
+Change                                                     Test
+=========================================================  ============
+the Cm rule adds n bytes for each stuff word that the      cm-held
+channel sends while a store region of it holds 24 entries
+or more, so that a client held back reaches its rate
+clock recovery adds its feed-forward only in cycles with   dpll-forward
+a valid receive word, so that n·Cm bytes take a line
+period at any valid rate
+=========================================================  ============
+
 The outline that the 44% rule gave for the frozen base netlist (run r10, the
 same netlist as r04, and again in r13) is fixed in the floorplan settings:
 
@@ -826,9 +843,12 @@ ingress write data of lanes 0 to 7 into the north map pair, the demap read
 data out of both demap pairs) run along the inner macro's side. Global routing
 overflowed there by up to 29 tracks, and the router also sent part of the
 ingress write bus up the narrow strip between the die edge and the pair's
-outer side. The floorplan keeps a 36 um corridor beside each inner macro free
+outer side. The floorplan keeps a 44 um corridor beside each inner macro free
 of cells, from the gap's edge to the channel's far side, and closes the strips
-at the die edge, where no pin lies, to signal routes on Metal1 to Metal5.
+at the die edge, where no pin lies, to signal routes on Metal1 to Metal5. At
+36 um, the width of release 1.2's first layouts, the ΣCnD revision's global
+routing overflowed by 69 tracks across the demap pairs' mouths once clock
+recovery grew (run r26); at 44 um it overflows by one, and at 54 um by four.
 
 Results
 -------

@@ -4,7 +4,7 @@
 // drive off their steady state:
 //
 // +test=late_client  Six channels, each with a constant-rate client (50% to 95% of its full rate)
-//                    on slot map a or, with +map=b, b
+//                    on slot map a or, with +map=b or +map=r0 to +map=r7, another (see the maps)
 //                    that starts after the rule has taken its Cm to 0, pauses for one period and
 //                    resumes. A client is held back when it has a word due and its ready bit is 0.
 //                    Each time, it must be free within 3 1/8 periods of its first held cycle, and 11
@@ -277,8 +277,9 @@ module rate_tb;
     end
   endtask
 
-  // map a leaves slots 0, 1, 3 and 7 alone in their channels and map b slots 2, 4, 5 and 6, so that
-  // between them the ready limit of every slot decides for its channel alone
+  // map a leaves slots 0, 1, 3 and 7 alone in their channels and map b slots 2, 4, 5 and 6; map rK
+  // (K of 0 to 7) puts channel c alone on slot (c + K) mod 8 and leaves two slots unmapped, so that
+  // between r0 and r7 the ready limit of every slot decides the held flag of every channel once
   task automatic run_late_client();
     int owner [8] = '{1, 2, 0, 3, 4, 0, 4, 5};
     int percent [CHANNELS] = '{80, 50, 90, 70, 60, 95};
@@ -289,6 +290,11 @@ module rate_tb;
     void'($value$plusargs("map=%s", map_name));
     if (map_name == "b")
       owner = '{0, 0, 2, 1, 3, 4, 5, 1};
+    else if (map_name.len() == 2 && map_name[0] == "r" && map_name[1] >= "0" && map_name[1] <= "7")
+      for (int s = 0; s < 8; s++)
+        owner[s] = (s - (map_name[1] - "0") + 8) % 8 < CHANNELS ? (s - (map_name[1] - "0") + 8) % 8 : -1;
+    else if (map_name != "a")
+      fail($sformatf("unknown slot map %s", map_name));
     write_map(owner);
     for (int c = 0; c < CHANNELS; c++)
       rate[c] = PSERVER * percent[c] / 100;

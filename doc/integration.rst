@@ -3,16 +3,16 @@ Sado-GMP integration notes
 ===========================
 
 ``sado_gmp`` is delivered to the chip as one hard block: a flat routed layout
-on IHP SG13G2 of 3,345.30 um by 1,338.12 um, with about 83,000 placed cells
+on IHP SG13G2 of 3,345.30 um by 1,338.12 um, with about 85,000 placed cells
 and eight two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``), timed at
 137.5 MHz on ``clk`` and 25 MHz on ``ring_clk``. It uses the signal layers
 Metal1 to Metal5 and puts its supply straps on TopMetal1. TopMetal2 is left
 to the chip. The block comes in two revisions in one outline: the base
 revision, and the ΣCnD revision, which carries the residual byte count in JC4
-to JC6 (Revisions, below). Figures of the base are from run r24 and of the
-ΣCnD revision from run r25, the layouts of the release 1.2 candidate, each from
-its routed database and from ``make handoff`` on it, unless a table names
-another run. Release 1.1's layouts were r16 and r17.
+to JC6 (Revisions, below). Figures of the base are from run r26 and of the
+ΣCnD revision from run r27, the layouts of commit 38f5dab, each from its routed
+database and from ``make handoff`` on it, unless a table names another run.
+Release 1.1's layouts were r16 and r17.
 
 
 The block and its views
@@ -145,17 +145,15 @@ run.
 =========  ====  ========  ==================  ============  =======
 Revision   Rail  Drop      Specification       Share used    Run
 =========  ====  ========  ==================  ============  =======
-base       VDD   0.40%     at most 3%          13%           r22
-base       VSS   0.37%     at most 3%          12%           r22
-ΣCnD       VDD   0.35%     at most 3%          12%           r17
-ΣCnD       VSS   0.31%     at most 3%          10%           r17
+base       VDD   0.31%     at most 3%          10%           r26
+base       VSS   0.30%     at most 3%          10%           r26
+ΣCnD       VDD   0.30%     at most 3%          10%           r27
+ΣCnD       VSS   0.29%     at most 3%          10%           r27
 =========  ====  ========  ==================  ============  =======
 
-The figures are the sign-off command's static drop: for the base in the whole
-sign-off run of r22, the base layout before the corridors, and for the ΣCnD
-revision in release 1.1's run, since no drop run was made on r23 or r25. The
-chip's own grid and package add to this drop, within the 87% of each rail's
-allowance that the block leaves in the worse revision.
+The figures are the sign-off command's static drop in the whole sign-off
+runs of r26 and r27. The chip's own grid and package add to this drop, within
+the 90% of each rail's allowance that the block leaves in either revision.
 
 
 Keep-outs
@@ -256,24 +254,24 @@ to these figures.
 =========  ======  ============  =====  ======  ========  ========  ========
 Revision   Corner  Clock         Sinks  Count   First     Last      Spread
 =========  ======  ============  =====  ======  ========  ========  ========
-base       slow    ``clk``       flops  17,807  1.592 ns  1.860 ns  0.268 ns
-base       slow    ``clk``       SRAMs  16      1.421 ns  1.531 ns  0.110 ns
-base       slow    ``ring_clk``  flops  99      0.605 ns  0.679 ns  0.074 ns
-base       typ     ``clk``       flops  17,807  0.996 ns  1.174 ns  0.179 ns
-base       typ     ``clk``       SRAMs  16      0.903 ns  0.974 ns  0.070 ns
-base       typ     ``ring_clk``  flops  99      0.400 ns  0.445 ns  0.045 ns
-base       fast    ``clk``       flops  17,807  0.655 ns  0.795 ns  0.140 ns
-base       fast    ``clk``       SRAMs  16      0.610 ns  0.660 ns  0.050 ns
-base       fast    ``ring_clk``  flops  99      0.284 ns  0.312 ns  0.028 ns
-ΣCnD       slow    ``clk``       flops  18,302  1.615 ns  1.935 ns  0.321 ns
-ΣCnD       slow    ``clk``       SRAMs  16      1.417 ns  1.529 ns  0.112 ns
-ΣCnD       slow    ``ring_clk``  flops  99      0.620 ns  0.627 ns  0.008 ns
-ΣCnD       typ     ``clk``       flops  18,302  1.022 ns  1.236 ns  0.215 ns
-ΣCnD       typ     ``clk``       SRAMs  16      0.893 ns  0.968 ns  0.075 ns
-ΣCnD       typ     ``ring_clk``  flops  99      0.397 ns  0.402 ns  0.006 ns
-ΣCnD       fast    ``clk``       flops  18,302  0.674 ns  0.836 ns  0.161 ns
-ΣCnD       fast    ``clk``       SRAMs  16      0.587 ns  0.651 ns  0.064 ns
-ΣCnD       fast    ``ring_clk``  flops  99      0.270 ns  0.275 ns  0.005 ns
+base       slow    ``clk``       flops  18,157  1.571 ns  1.828 ns  0.257 ns
+base       slow    ``clk``       SRAMs      16  1.363 ns  1.467 ns  0.105 ns
+base       slow    ``ring_clk``  flops      99  0.544 ns  0.552 ns  0.009 ns
+base       typ     ``clk``       flops  18,157  0.998 ns  1.146 ns  0.148 ns
+base       typ     ``clk``       SRAMs      16  0.870 ns  0.931 ns  0.062 ns
+base       typ     ``ring_clk``  flops      99  0.351 ns  0.356 ns  0.005 ns
+base       fast    ``clk``       flops  18,157  0.669 ns  0.764 ns  0.095 ns
+base       fast    ``clk``       SRAMs      16  0.593 ns  0.624 ns  0.032 ns
+base       fast    ``ring_clk``  flops      99  0.244 ns  0.248 ns  0.004 ns
+ΣCnD       slow    ``clk``       flops  18,652  1.668 ns  1.977 ns  0.309 ns
+ΣCnD       slow    ``clk``       SRAMs      16  1.463 ns  1.689 ns  0.226 ns
+ΣCnD       slow    ``ring_clk``  flops      99  0.563 ns  0.571 ns  0.009 ns
+ΣCnD       typ     ``clk``       flops  18,652  1.058 ns  1.245 ns  0.187 ns
+ΣCnD       typ     ``clk``       SRAMs      16  0.930 ns  1.072 ns  0.142 ns
+ΣCnD       typ     ``ring_clk``  flops      99  0.363 ns  0.368 ns  0.006 ns
+ΣCnD       fast    ``clk``       flops  18,652  0.700 ns  0.849 ns  0.149 ns
+ΣCnD       fast    ``clk``       SRAMs      16  0.624 ns  0.717 ns  0.093 ns
+ΣCnD       fast    ``ring_clk``  flops      99  0.251 ns  0.255 ns  0.004 ns
 =========  ======  ============  =====  ======  ========  ========  ========
 
 The SRAM sinks are the ``A_CLK`` and ``B_CLK`` pins of the eight SRAMs, which
@@ -346,19 +344,19 @@ port. The scan ports stand on the west edge between y = 394 um and 441 um.
 =====  ============  ============  ============  ===============  ================
 Chain  Clock         Flops, base   Flops, ΣCnD   Input            Output
 =====  ============  ============  ============  ===============  ================
-0      ``clk``       2,544         2,615         ``scan_in[0]``   ``scan_out[0]``
-1      ``clk``       2,544         2,615         ``scan_in[1]``   ``scan_out[1]``
-2      ``clk``       2,544         2,615         ``scan_in[2]``   ``scan_out[2]``
-3      ``clk``       2,544         2,615         ``scan_in[3]``   ``scan_out[3]``
-4      ``clk``       2,544         2,614         ``scan_in[4]``   ``scan_out[4]``
-5      ``clk``       2,544         2,614         ``scan_in[5]``   ``scan_out[5]``
-6      ``clk``       2,543         2,614         ``scan_in[6]``   ``scan_out[6]``
+0      ``clk``       2,594         2,665         ``scan_in[0]``   ``scan_out[0]``
+1      ``clk``       2,594         2,665         ``scan_in[1]``   ``scan_out[1]``
+2      ``clk``       2,594         2,665         ``scan_in[2]``   ``scan_out[2]``
+3      ``clk``       2,594         2,665         ``scan_in[3]``   ``scan_out[3]``
+4      ``clk``       2,594         2,664         ``scan_in[4]``   ``scan_out[4]``
+5      ``clk``       2,594         2,664         ``scan_in[5]``   ``scan_out[5]``
+6      ``clk``       2,593         2,664         ``scan_in[6]``   ``scan_out[6]``
 7      ``ring_clk``  99            99            ``scan_in[7]``   ``scan_out[7]``
 =====  ============  ============  ============  ===============  ================
 
-The chains hold 17,906 flops in the base (run r24) and 18,401 in the ΣCnD
-revision (run r25). The longest takes 2,544 shift cycles in the base, 101.8 us
-at 40 ns, and 2,615 in the ΣCnD revision, 104.6 us. The order of each chain is in
+The chains hold 18,256 flops in the base (run r26) and 18,751 in the ΣCnD
+revision (run r27). The longest takes 2,594 shift cycles in the base, 103.8 us
+at 40 ns, and 2,665 in the ΣCnD revision, 106.6 us. The order of each chain is in
 ``reports/scan_chains.tsv`` of each revision's build folder.
 
 
@@ -416,8 +414,8 @@ Registers 0x40 to 0x57         unmapped                    ``CND_ERRORS``, ``TX_
                                                            ``RX_CND``
 ``REVISION`` register          0x0001                      0x0002
 Phase detector                 whole client words          bytes, with ΣCnD
-Synthesized cells              67,959                      70,271
-Placed utilization             47.8%                       49.1%
+Synthesized cells              69,362                      72,173
+Placed utilization             48.8%                       50.3%
 Kept views                     ``handoff/sado_gmp/``       ``handoff/sado_gmp_cnd/``
 =============================  ==========================  ==========================
 

@@ -33,6 +33,13 @@ module gmp_cm_gen
   // than the line drains, so B alone does not show its rate; n bytes for each
   // such stuff word are the bytes that the channel could have carried. At most
   // 2 * 7616 in a window, so 14 bits hold them; the count saturates all the same.
+  // A stuff word counts only once a region of the channel has been at the
+  // ready limit for HELD_RUN cycles without a break: a client that reaches
+  // the limit within its own bursts, and lets the fill fall again, is held
+  // back for a few dozen cycles at a time and offered no more bytes than it
+  // delivers.
+  localparam int HELD_RUN = 512;
+
   logic [CHANNELS-1:0][13:0] held_q;
   logic [CHANNELS-1:0][13:0] window_held_q;
 
@@ -59,11 +66,36 @@ module gmp_cm_gen
 
     assign word_count_q[channel] = count_value_q;
 
+    // cycles for which a region of the channel has been at the ready limit
+    // without a break, up to HELD_RUN
+    logic        run_clk;
+    logic [9:0]  run_q;
+    logic        run_long;
+
+    assign run_long = run_q == 10'(HELD_RUN);
+
+    gmp_clock_gate u_run_gate (
+      .clk         (clk),
+      .enable      (store_full[channel] ? !run_long : (run_q != 10'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        run_q <= '0;
+      end else if (store_full[channel]) begin
+        run_q <= run_q + 10'd1;
+      end else begin
+        run_q <= '0;
+      end
+    end
+
     logic        held_clk;
     logic [1:0]  held_stuff;
     logic [13:0] held_value_q;
 
-    assign held_stuff = store_full[channel] ? stuff_words[channel] : 2'd0;
+    assign held_stuff = (store_full[channel] && run_long) ? stuff_words[channel] : 2'd0;
 
     gmp_clock_gate u_held_gate (
       .clk         (clk),

@@ -1,5 +1,5 @@
 diff --git a/rtl/gmp_cm_gen.sv b/rtl/gmp_cm_gen.sv
-index 497c47f..580ce66 100644
+index 303b173..604cfb3 100644
 --- a/rtl/gmp_cm_gen.sv
 +++ b/rtl/gmp_cm_gen.sv
 @@ -20,7 +20,9 @@ module gmp_cm_gen
@@ -13,7 +13,7 @@ index 497c47f..580ce66 100644
  );
  
    // accepted words in the count window, at most 952n drained plus the
-@@ -458,4 +460,28 @@ module gmp_cm_gen
+@@ -460,4 +462,28 @@ module gmp_cm_gen
    // the next period's sent Cm, complete about 160 cycles after the window close
    assign tx_cm_following = computed_q;
  

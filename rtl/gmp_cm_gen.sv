@@ -33,15 +33,16 @@ module gmp_cm_gen
   // than the line drains, so B alone does not show its rate; n bytes for each
   // such stuff word are the bytes that the channel could have carried. At most
   // 2 * 7616 in a window, so 14 bits hold them; the count saturates all the same.
-  // A stuff word counts only once a region of the channel has been at the
-  // ready limit for HELD_RUN cycles without a break: a client that reaches
-  // the limit within its own bursts, and lets the fill fall again, is held
-  // back for a few dozen cycles at a time and offered no more bytes than it
-  // delivers.
-  localparam int HELD_RUN = 512;
-
+  // They count only in two or more windows in a row in which the store was at
+  // the limit in every cycle, and in the window after them, in which the
+  // client is freed. A client that reaches the limit in its own bursts is not
+  // held back for two whole windows, so it gets no such bytes.
   logic [CHANNELS-1:0][13:0] held_q;
   logic [CHANNELS-1:0][13:0] window_held_q;
+  logic [CHANNELS-1:0]       whole_q;
+  logic [CHANNELS-1:0]       whole_last_q;
+  logic [CHANNELS-1:0]       whole_before_q;
+  logic [CHANNELS-1:0]       held_counts;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_count
     logic        count_clk;
@@ -66,36 +67,11 @@ module gmp_cm_gen
 
     assign word_count_q[channel] = count_value_q;
 
-    // cycles for which a region of the channel has been at the ready limit
-    // without a break, up to HELD_RUN
-    logic        run_clk;
-    logic [9:0]  run_q;
-    logic        run_long;
-
-    assign run_long = run_q == 10'(HELD_RUN);
-
-    gmp_clock_gate u_run_gate (
-      .clk         (clk),
-      .enable      (store_full[channel] ? !run_long : (run_q != 10'd0)),
-      .test_enable (scan_en),
-      .gated_clk   (run_clk)
-    );
-
-    always_ff @(posedge run_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        run_q <= '0;
-      end else if (store_full[channel]) begin
-        run_q <= run_q + 10'd1;
-      end else begin
-        run_q <= '0;
-      end
-    end
-
     logic        held_clk;
     logic [1:0]  held_stuff;
     logic [13:0] held_value_q;
 
-    assign held_stuff = (store_full[channel] && run_long) ? stuff_words[channel] : 2'd0;
+    assign held_stuff = store_full[channel] ? stuff_words[channel] : 2'd0;
 
     gmp_clock_gate u_held_gate (
       .clk         (clk),
@@ -114,7 +90,29 @@ module gmp_cm_gen
       end
     end
 
-    assign held_q[channel] = held_value_q;
+    // 1 while the store has been at the limit in every cycle of the window so
+    // far, the close cycle included
+    logic whole_clk;
+    logic whole_value_q;
+
+    gmp_clock_gate u_whole_gate (
+      .clk         (clk),
+      .enable      (window_close || (whole_value_q && !store_full[channel])),
+      .test_enable (scan_en),
+      .gated_clk   (whole_clk)
+    );
+
+    always_ff @(posedge whole_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        whole_value_q <= 1'b0;
+      end else begin
+        whole_value_q <= store_full[channel];
+      end
+    end
+
+    assign whole_q[channel] = whole_value_q;
+    assign held_counts[channel] = whole_last_q[channel] && (whole_value_q || whole_before_q[channel]);
+    assign held_q[channel] = held_counts[channel] ? held_value_q : 14'd0;
   end
 
   // state at the close
@@ -149,12 +147,16 @@ module gmp_cm_gen
     if (!rst_n) begin
       window_words_q <= '0;
       window_held_q <= '0;
+      whole_last_q <= '0;
+      whole_before_q <= '0;
       map_q <= '0;
       fill_q <= '0;
       shift_q <= '0;
     end else begin
       window_words_q <= word_count_q;
       window_held_q <= held_q;
+      whole_last_q <= whole_q;
+      whole_before_q <= whole_last_q;
       map_q <= map_cm;
       shift_q <= fill_shift;
       for (int slot = 0; slot < SLOTS; slot++) begin

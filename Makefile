@@ -359,19 +359,24 @@ cm-held: $(CM_HELD_BASE) tests/cm_held_tb.sv tools/tools.mk
 	@grep -q -x 'cm held check: PASS' $(LOG_DIR)/cm_held.log
 	@grep -q -x 'cm held check: PASS' $(LOG_DIR)/cm_held_cnd.log
 
-# it must fail on a copy of the generator that leaves out the held bytes
-BAD_HELD := tests/cases/cm_held_ignored
-cm-held-bad: $(CM_HELD_BASE) tests/cm_held_tb.sv $(BAD_HELD)/edit.sed $(BAD_HELD)/expected.txt tools/tools.mk
-	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/cm_held_bad
-	@sed -f $(BAD_HELD)/edit.sed rtl/gmp_cm_gen.sv > $(BUILD_DIR)/cm_held_bad/gmp_cm_gen.sv
-	@! cmp -s rtl/gmp_cm_gen.sv $(BUILD_DIR)/cm_held_bad/gmp_cm_gen.sv || { echo "cm_held_bad: the edit changed nothing"; exit 1; }
-	@if $(UNIT_SIM) --top cm_held_tb +define+FUNCTIONAL $(CELL_MODELS) rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv \
-	    $(BUILD_DIR)/cm_held_bad/gmp_cm_gen.sv tests/cm_held_tb.sv > $(LOG_DIR)/cm_held_bad.log 2>&1; then \
-	  echo "cm_held_bad: the check passed a generator that ignores a held client"; exit 1; \
-	fi
-	@while IFS= read -r line; do \
-	  grep -F -- "$$line" $(LOG_DIR)/cm_held_bad.log || { echo "cm_held_bad: no line with: $$line"; exit 1; }; \
-	done < $(BAD_HELD)/expected.txt
+# it must fail on a copy of the generator that leaves out the held bytes, and on one that counts them in every
+# window, as a bursty client's store then runs empty
+BAD_HELD := tests/cases/cm_held_ignored tests/cases/cm_held_any_window
+cm-held-bad: $(CM_HELD_BASE) tests/cm_held_tb.sv $(addsuffix /edit.sed,$(BAD_HELD)) $(addsuffix /expected.txt,$(BAD_HELD)) tools/tools.mk
+	@mkdir -p $(LOG_DIR)
+	@for case in $(BAD_HELD); do \
+	  name=$$(basename $$case); \
+	  mkdir -p $(BUILD_DIR)/$$name; \
+	  sed -f $$case/edit.sed rtl/gmp_cm_gen.sv > $(BUILD_DIR)/$$name/gmp_cm_gen.sv; \
+	  ! cmp -s rtl/gmp_cm_gen.sv $(BUILD_DIR)/$$name/gmp_cm_gen.sv || { echo "$$name: the edit changed nothing"; exit 1; }; \
+	  if $(UNIT_SIM) --top cm_held_tb +define+FUNCTIONAL $(CELL_MODELS) rtl/gmp_pkg.sv rtl/gmp_clock_gate.sv \
+	      $(BUILD_DIR)/$$name/gmp_cm_gen.sv tests/cm_held_tb.sv > $(LOG_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad generator"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -F -- "$$line" $(LOG_DIR)/$$name.log || { echo "$$name: no line with: $$line"; exit 1; }; \
+	  done < $$case/expected.txt; \
+	done
 
 # clock recovery's feed-forward on lines valid on 4 of 7 cycles, 7 of 20 and every cycle, with the loop filter's
 # terms negligible: each channel sends n·Cm/16 words a line period within 2, in the base and in the ΣCnD revision

@@ -61,6 +61,10 @@ module cm_gen_tb;
   int fill_bytes [CHANNELS];
   real fill_level [CHANNELS];
   int held_count [CHANNELS];
+  // windows at the ready limit in every cycle: this one so far, the last and the one before
+  bit held_whole [CHANNELS];
+  bit held_whole_last [CHANNELS];
+  bit held_whole_before [CHANNELS];
   bit empty_now [CHANNELS];
   bit [CHANNELS-1:0] starting;
 
@@ -101,7 +105,8 @@ module cm_gen_tb;
   endfunction
 
   // the Cm rule, from the inputs of one close; held_words is the window's count of stuff GMP words
-  // sent while the ready was held low by the fill, each of which counts as n bytes
+  // sent while the ready was held low by the fill, each of which counts as n bytes in a run of two or
+  // more whole held windows and in the window after it
   function automatic void reference_close(int channel, int bytes, int entries, int held_words);
     int n;
     int error;
@@ -144,6 +149,7 @@ module cm_gen_tb;
       fill_level[channel] = 0.0;
       fill_bytes[channel] = 0;
       store_full[channel] = 1'b0;
+      held_whole[channel] = 1'b0;
       return;
     end
     if (held[channel] >= 0) begin
@@ -160,6 +166,7 @@ module cm_gen_tb;
     end
     fill_bytes[channel] = int'($floor(fill_level[channel]));
     store_full[channel] = fill_bytes[channel] / (16 * n) >= READY_LIMIT;
+    held_whole[channel] &= store_full[channel];
     stuff = 2 - int'(gmp_data(2 * cycle + 1, int'(tx_cm_cur[channel])))
               - int'(gmp_data(2 * cycle + 2, int'(tx_cm_cur[channel])));
     stuff_words[channel] = 2'(stuff);
@@ -207,8 +214,11 @@ module cm_gen_tb;
               map_write_ptr[s] = 6'(pointer + entries);
             end
           end
-          held_cycles = held_count[c];
+          held_cycles = (held_whole_last[c] && (held_whole[c] || held_whole_before[c])) ? held_count[c] : 0;
           held_count[c] = 0;
+          held_whole_before[c] = held_whole_last[c];
+          held_whole_last[c] = held_whole[c];
+          held_whole[c] = 1'b1;
           reference_close(c, 16 * words_last[c], entries, held_cycles);
           words_last[c] = words[c];
           accepted_count[c] = 0;

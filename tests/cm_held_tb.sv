@@ -2,10 +2,12 @@
 
 // The Cm generator in a closed loop with a cycle model of the mapper store and
 // of a constant-rate client: a channel that is provisioned before its client
-// (the client starts later) and a settled client that pauses for one period.
-// A client held back by the store's ready limit must be free again by the
-// bound of the interface specification (Cm, the held client) and then settle
-// near its rate at about half fill.
+// (the client starts later), a settled client that pauses for one period, and
+// a client of constant long-term rate that delivers in bursts. A client held
+// back by the store's ready limit must be free again by the bound of the
+// interface specification (Cm, the held client) and then settle near its rate
+// at about half fill; a bursty client must never find its store empty once
+// settled.
 module cm_held_tb;
   import gmp_pkg::*;
 
@@ -81,8 +83,11 @@ module cm_held_tb;
   bit [7:0] slot_set;
   longint fill_bytes;
   int     credit;
-  int     rate_percent;
+  int     rate_permille;
   bit     client_on;
+  int     burst_bytes;
+  bit     bursting;
+  longint due_bytes;
   int     backlog;
   bit     ready_q;
   longint cycle;
@@ -94,6 +99,7 @@ module cm_held_tb;
   longint last_held;
   longint lost_words;
   longint zero_bytes;
+  longint settled_zero_bytes;
   int     cm_low;
   int     cm_high;
   int     fill_low;
@@ -139,21 +145,42 @@ module cm_held_tb;
       fill_bytes -= taken;
     end else begin
       zero_bytes += taken - fill_bytes;
+      if (cycle >= settle_from)
+        settled_zero_bytes += taken - fill_bytes;
       fill_bytes = 0;
     end
 
+    // a bursty client: its bytes fall due at its rate and wait in its own buffer until burst_bytes are due,
+    // then it offers a word in every cycle with its ready bit at 1 until less than a word is due
+    accepted = '0;
+    if (burst_bytes > 0) begin
+      if (client_on) begin
+        credit += 2 * slots * rate_permille;
+        due_bytes += credit / 1000;
+        credit = credit % 1000;
+      end
+      if (due_bytes >= burst_bytes)
+        bursting = 1'b1;
+      if (bursting && ready_q && due_bytes >= 16) begin
+        due_bytes -= 16;
+        fill_bytes += 16;
+        accepted[0] = 1'b1;
+      end
+      if (due_bytes < 16)
+        bursting = 1'b0;
+    end
+
     // the client: a word falls due at its rate and waits, up to three of them
-    if (client_on) begin
-      credit += 2 * slots * rate_percent;
-      while (credit >= 1600) begin
-        credit -= 1600;
+    if (client_on && burst_bytes == 0) begin
+      credit += 2 * slots * rate_permille;
+      while (credit >= 16000) begin
+        credit -= 16000;
         if (backlog < CLIENT_WORDS)
           backlog++;
         else if (cycle >= measure_from)
           lost_words++;
       end
     end
-    accepted = '0;
     if (backlog > 0 && ready_q) begin
       backlog--;
       fill_bytes += 16;
@@ -210,6 +237,9 @@ module cm_held_tb;
     fill_bytes = 0;
     credit = 0;
     backlog = 0;
+    burst_bytes = 0;
+    bursting = 1'b0;
+    due_bytes = 0;
     ready_q = 1'b0;
     client_on = 1'b0;
     cycle = 0;
@@ -228,6 +258,7 @@ module cm_held_tb;
     last_held = -1;
     lost_words = 0;
     zero_bytes = 0;
+    settled_zero_bytes = 0;
     cm_low = PSERVER;
     cm_high = 0;
     fill_low = ENTRIES_PER_SLOT;
@@ -243,17 +274,17 @@ module cm_held_tb;
   endtask
 
   // the bound of the specification: a constant-rate client of up to 95% of the full rate is held
-  // back for less than 3 1/8 periods from the first cycle in which it is held
-  localparam int BOUND_CYCLES = 25 * PERIOD / 8;
+  // back for less than 4 1/4 periods from the first cycle in which it is held
+  localparam int BOUND_CYCLES = 17 * PERIOD / 4;
 
   function automatic void judge(string name);
     int target;
     longint bound;
-    target = (PSERVER * rate_percent) / 100;
+    target = (PSERVER * rate_permille) / 1000;
     cases++;
     bound = (first_held < 0) ? -1 : first_held + BOUND_CYCLES;
-    $display("%s: n = %0d at %0d%% (Cm %0d): held back from cycle %0d to %0d (bound %0d), %0d words lost, %0d zero bytes",
-             name, slots, rate_percent, target, first_held, last_held, bound, lost_words, zero_bytes);
+    $display("%s: n = %0d at %0d per mille (Cm %0d): held back from cycle %0d to %0d (bound %0d), %0d words lost, %0d zero bytes",
+             name, slots, rate_permille, target, first_held, last_held, bound, lost_words, zero_bytes);
     $display("%s: settled Cm %0d to %0d, fill %0d to %0d entries, Cm from the start:%s", name, cm_low, cm_high,
              fill_low, fill_high, cm_trace);
     if (first_held >= 0 && last_held >= bound) begin
@@ -273,9 +304,9 @@ module cm_held_tb;
   endfunction
 
   // a channel provisioned before its client, which starts at a constant rate some periods later
-  task automatic late_start(bit [7:0] set, int percent, int idle_periods, int start_offset);
+  task automatic late_start(bit [7:0] set, int permille, int idle_periods, int start_offset);
     start_channel(set);
-    rate_percent = percent;
+    rate_permille = permille;
     run_periods(idle_periods, 1'b0);
     while (offset != start_offset)
       step(1'b0);
@@ -287,9 +318,9 @@ module cm_held_tb;
   endtask
 
   // a settled client that offers nothing for one period and then resumes at the same rate
-  task automatic pause(bit [7:0] set, int percent, int start_offset);
+  task automatic pause(bit [7:0] set, int permille, int start_offset);
     start_channel(set);
-    rate_percent = percent;
+    rate_permille = permille;
     client_on = 1'b1;
     run_periods(30, 1'b0);
     run_periods(1, 1'b0);
@@ -304,6 +335,41 @@ module cm_held_tb;
     judge($sformatf("pause of one period from offset %0d", start_offset));
   endtask
 
+  // a client of constant long-term rate that delivers in bursts of entries_per_burst entries a slot from
+  // the channel's first data period; once settled, its store must never run empty and Cm must stay near its rate
+  localparam int BURST_SETTLE_PERIODS = 8;
+  localparam int BURST_PERIODS = 24;
+  localparam int BURST_TOLERANCE = 200;
+
+  task automatic bursty(bit [7:0] set, int permille, int entries_per_burst);
+    int target;
+    string name;
+    start_channel(set);
+    rate_permille = permille;
+    burst_bytes = 16 * slots * entries_per_burst;
+    while (tx_cm_cur[0] == '0)
+      step(1'b0);
+    client_on = 1'b1;
+    measure_from = cycle;
+    settle_from = cycle + longint'(BURST_SETTLE_PERIODS) * PERIOD;
+    run_periods(BURST_PERIODS, 1'b0);
+    target = (PSERVER * rate_permille) / 1000;
+    name = $sformatf("bursts of %0d entries", entries_per_burst);
+    cases++;
+    $display("%s: n = %0d at %0d per mille (Cm %0d): %0d zero bytes after period %0d, settled Cm %0d to %0d, fill %0d to %0d entries at the closes",
+             name, slots, rate_permille, target, settled_zero_bytes, BURST_SETTLE_PERIODS, cm_low, cm_high,
+             fill_low, fill_high);
+    $display("%s: Cm from the start:%s", name, cm_trace);
+    if (settled_zero_bytes != 0) begin
+      $display("ERROR %s: the store ran empty once settled, %0d zero bytes", name, settled_zero_bytes);
+      errors++;
+    end
+    if (cm_low < target - BURST_TOLERANCE || cm_high > target + BURST_TOLERANCE) begin
+      $display("ERROR %s: Cm %0d to %0d once settled, the client runs at %0d", name, cm_low, cm_high, target);
+      errors++;
+    end
+  endtask
+
   initial begin
     scan_en = 1'b0;
     fill_shift = 4'(GAIN_SHIFT);
@@ -313,20 +379,27 @@ module cm_held_tb;
     cases = 0;
 
     // the cases of the fault: slots 2 and 5 at 80%, the client eight periods after the map
-    late_start(8'b0010_0100, 80, 8, 0);
+    late_start(8'b0010_0100, 800, 8, 0);
     // one to eight slots at 50% to 95%, the client starting early in a period or just before a
     // window close, so that the first window holds it only briefly
-    late_start(8'b0000_0001, 50, 5, 3000);
-    late_start(8'b0001_0010, 90, 6, CLOSE_CYCLE - 300);
-    late_start(8'b0100_1001, 70, 5, CLOSE_CYCLE - 150);
-    late_start(8'b1111_0000, 60, 7, 100);
-    late_start(8'b0111_1100, 95, 5, CLOSE_CYCLE - 250);
-    late_start(8'b1111_1111, 50, 5, CLOSE_CYCLE + 100);
-    late_start(8'b1011_1111, 95, 6, 5000);
+    late_start(8'b0000_0001, 500, 5, 3000);
+    late_start(8'b0001_0010, 900, 6, CLOSE_CYCLE - 300);
+    late_start(8'b0100_1001, 700, 5, CLOSE_CYCLE - 150);
+    late_start(8'b1111_0000, 600, 7, 100);
+    late_start(8'b0111_1100, 950, 5, CLOSE_CYCLE - 250);
+    late_start(8'b1111_1111, 500, 5, CLOSE_CYCLE + 100);
+    late_start(8'b1011_1111, 950, 6, 5000);
     // a client of every slot pauses for one period, from two places in the period
-    pause(8'b1111_1111, 80, 100);
-    pause(8'b1111_1111, 80, CLOSE_CYCLE + 200);
-    pause(8'b0010_0100, 60, 3000);
+    pause(8'b1111_1111, 800, 100);
+    pause(8'b1111_1111, 800, CLOSE_CYCLE + 200);
+    pause(8'b0010_0100, 600, 3000);
+    // bursty clients on one to eight slots, at 50% to 90%, with swings of 7 to 12 entries a slot
+    bursty(8'b0011_1110, 595, 10);
+    bursty(8'b0000_1000, 500, 7);
+    bursty(8'b1111_1111, 900, 12);
+    bursty(8'b0100_1001, 750, 9);
+    bursty(8'b1000_0010, 850, 12);
+    bursty(8'b0111_1011, 650, 8);
 
     $display("cm held check: %0d cases, %0d errors", cases, errors);
     if (errors == 0)

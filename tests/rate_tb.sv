@@ -7,8 +7,8 @@
 //                    on slot map a or, with +map=b or +map=r0 to +map=r7, another (see the maps)
 //                    that starts after the rule has taken its Cm to 0, pauses for one period and
 //                    resumes. A client is held back when it has a word due and its ready bit is 0.
-//                    Each time, it must be free within 3 1/8 periods of its first held cycle, and 11
-//                    and 12 periods after it resumed TX_CM must lie within 32 of its rate (interface
+//                    Each time, it must be free within 4 1/4 periods of its first held cycle, and 13
+//                    and 14 periods after it resumed TX_CM must lie within 32 of its rate (interface
 //                    specification, Cm).
 // +test=line_paced   Six channels looped back on a line valid on 4 of every 7 cycles, one greedy
 //                    and five with clients at 55% to 95%, with kp_shift and ki_shift at 15: each
@@ -21,7 +21,7 @@ module rate_tb;
   localparam int FRAME_WORDS = 952;
   localparam int PSERVER = 15232;
   localparam int LATENCY = 8;
-  localparam int HELD_BOUND = 25 * PERIOD_WORDS / 8;
+  localparam int HELD_BOUND = 17 * PERIOD_WORDS / 4;
   localparam int CLIENT_WORDS = 3;
 
   localparam bit [7:0] ADDR_SLOT_MAP0 = 8'h01;
@@ -315,7 +315,7 @@ module rate_tb;
     end
     wait_period(23);
     check_held("pause");
-    for (int period = 26; period <= 27; period++) begin
+    for (int period = 28; period <= 29; period++) begin
       wait_word(period, 2 * FRAME_WORDS);
       for (int c = 0; c < CHANNELS; c++) begin
         reg_read(ADDR_TX_CM + 8'(c), value);

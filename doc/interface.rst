@@ -370,8 +370,11 @@ accepted for the channel in the window (16 for each accepted word), and S is
 the number of stuff GMP words that the channel sends in the window in cycles
 in which the mapper store region of one of its slots holds 24 entries or more,
 where its ready bit is 0 or falls again after each word (Client buses,
-Input). At each window close, for a channel with n slots in the next-period
-map:
+Input). A window in which such a region holds 24 entries or more in every
+cycle is a held window. S counts only in a window that belongs to two or more
+held windows in a row, and in the window right after them; in every other
+window S is 0. At each window close, for a channel with n slots in the
+next-period map:
 
 #. e = F − 256·n, where F is the mapper store fill of the channel in bytes
    (the entries held in the region of its lowest slot, times 16·n).
@@ -380,19 +383,27 @@ map:
 #. R is clamped to the range 0 to 2·Pserver·n.
 #. Cm = min(Pserver, floor(R/n)), and then R = min(R − Cm·n, n − 1).
 
-There the client is held back, and B counts only the bytes that the line
-drains, whatever the client's rate. n·S adds the bytes that the channel could
-have carried in those cycles, so that a window in which the client was held
-back gives about the client's rate or more, and one in which it was held back
-throughout gives Pserver. A channel at Pserver sends no stuff, so S adds
-nothing there. A constant-rate client at up to 95% of n·Pserver bytes a period
-that starts after its channel or resumes after a pause is held back for less
-than 3⅛ periods from the first cycle in which it is held back. The channel then
-runs faster than the client for about three periods, so that its store runs
-empty and data positions are sent as 0x00 (``MAP_EMPTY[c]`` counts), as after a
-start with ``NOMINAL_CM[c]`` above the client's rate, and the rule brings Cm
-within 32 of the client's rate at half fill within about ten periods of the
-client's start.
+At the limit the client is held back, and B counts only the bytes that the
+line drains, whatever the client's rate. n·S adds the bytes that the channel
+could have carried in those cycles, so that a held window gives Pserver. A
+client that runs faster than its channel stays at the limit until it is freed.
+A client that delivers at about its channel's rate in bursts of up to 12
+entries a slot can stay at the limit for a window and more, but the fill error
+then raises Cm above its rate, and it leaves the limit before two whole windows
+have passed, so S stays 0. The window after the held windows still counts,
+because its first frame drains at the Cm of the held windows. A channel at
+Pserver sends no stuff, so S adds nothing there.
+
+A constant-rate client at up to 95% of n·Pserver bytes a period that starts
+after its channel or resumes after a pause is held back for less than 4¼
+periods from the first cycle in which it is held back. The second held window
+in a row ends at the latest at the third close after that cycle, and the Cm
+that this close computes becomes the current Cm 1⅛ periods later. The channel
+then runs faster than the client for about three periods, so that its store
+runs empty and data positions are sent as 0x00 (``MAP_EMPTY[c]`` counts), as
+after a start with ``NOMINAL_CM[c]`` above the client's rate, and the rule
+brings Cm within 32 of the client's rate at half fill within about fourteen
+periods of the client's start.
 
 The limit on the carried R acts only when Cm is clamped to Pserver, and it
 drops the excess of a client that runs faster than the channel. Carried over,

@@ -310,6 +310,26 @@ area placed, without the SRAMs. A dash means the stage was not reached.
      - 0
      - 1,811,267
      - r26_held_client.rst
+   * - r28
+     - ddbc03d and later
+     - ECO stage, sign-off
+     - +0.503
+     - 0.000
+     - +0.059
+     - 5
+     - 0
+     - 1,760,442
+     - r28_bursty_client.rst
+   * - r29
+     - ddbc03d and later, ΣCnD revision
+     - ECO stage, sign-off
+     - +0.432
+     - 0.000
+     - +0.051
+     - 4
+     - 0
+     - 1,815,093
+     - r28_bursty_client.rst
 
 The synthesis slack of r01 is the synthesis tool's own timer with ideal clocks,
 no wires and no buffering of high fanout nets. Hold is not timed before the
@@ -329,9 +349,9 @@ in the fixed outline. Record r15 (``r15_mutants.rst``) covers the bench's
 mutant survivors and has no layout. Record r18 (``r18_extra_rules.rst``) is
 the sign-off command's drc check with the kit's extra rule decks on the
 layouts of r16 and r17, and has no layout of its own.
-Rows r19 to r27 belong to release 1.2. Row r19 gives the flow's own slack on
+Rows r19 to r29 belong to release 1.2. Row r19 gives the flow's own slack on
 global routes, where the route stage stopped; rows r20b, r21, r23, r24, r25,
-r26a, r26 and r27 give the flow's own extracted slack after the ECO stage, and
+r26a, r26 to r29 give the flow's own extracted slack after the ECO stage, and
 row r22 the sign-off command's figures. Row r26a holds both revisions of its
 commit, base first; its placed area was not kept. The sign-off command's
-figures of r26 and r27 are in their record.
+figures of r26 to r29 are in their records.

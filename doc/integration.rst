@@ -9,8 +9,8 @@ and eight two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``), timed at
 Metal1 to Metal5 and puts its supply straps on TopMetal1. TopMetal2 is left
 to the chip. The block comes in two revisions in one outline: the base
 revision, and the ΣCnD revision, which carries the residual byte count in JC4
-to JC6 (Revisions, below). Figures of the base are from run r26 and of the
-ΣCnD revision from run r27, the layouts of commit 38f5dab, each from its routed
+to JC6 (Revisions, below). Figures of the base are from run r28 and of the
+ΣCnD revision from run r29, the layouts of commit ddbc03d, each from its routed
 database and from ``make handoff`` on it, unless a table names another run.
 Release 1.1's layouts were r16 and r17.
 
@@ -145,14 +145,14 @@ run.
 =========  ====  ========  ==================  ============  =======
 Revision   Rail  Drop      Specification       Share used    Run
 =========  ====  ========  ==================  ============  =======
-base       VDD   0.31%     at most 3%          10%           r26
-base       VSS   0.30%     at most 3%          10%           r26
-ΣCnD       VDD   0.30%     at most 3%          10%           r27
-ΣCnD       VSS   0.29%     at most 3%          10%           r27
+base       VDD   0.31%     at most 3%          10%           r28
+base       VSS   0.31%     at most 3%          10%           r28
+ΣCnD       VDD   0.31%     at most 3%          10%           r29
+ΣCnD       VSS   0.33%     at most 3%          10%           r29
 =========  ====  ========  ==================  ============  =======
 
-The figures are the sign-off command's static drop in the whole sign-off
-runs of r26 and r27. The chip's own grid and package add to this drop, within
+The figures are the sign-off command's static drop in the sign-off runs of
+r28 and r29. The chip's own grid and package add to this drop, within
 the 90% of each rail's allowance that the block leaves in either revision.
 
 
@@ -254,24 +254,24 @@ to these figures.
 =========  ======  ============  =====  ======  ========  ========  ========
 Revision   Corner  Clock         Sinks  Count   First     Last      Spread
 =========  ======  ============  =====  ======  ========  ========  ========
-base       slow    ``clk``       flops  18,157  1.571 ns  1.828 ns  0.257 ns
-base       slow    ``clk``       SRAMs      16  1.363 ns  1.467 ns  0.105 ns
-base       slow    ``ring_clk``  flops      99  0.544 ns  0.552 ns  0.009 ns
-base       typ     ``clk``       flops  18,157  0.998 ns  1.146 ns  0.148 ns
-base       typ     ``clk``       SRAMs      16  0.870 ns  0.931 ns  0.062 ns
-base       typ     ``ring_clk``  flops      99  0.351 ns  0.356 ns  0.005 ns
-base       fast    ``clk``       flops  18,157  0.669 ns  0.764 ns  0.095 ns
-base       fast    ``clk``       SRAMs      16  0.593 ns  0.624 ns  0.032 ns
-base       fast    ``ring_clk``  flops      99  0.244 ns  0.248 ns  0.004 ns
-ΣCnD       slow    ``clk``       flops  18,652  1.668 ns  1.977 ns  0.309 ns
-ΣCnD       slow    ``clk``       SRAMs      16  1.463 ns  1.689 ns  0.226 ns
-ΣCnD       slow    ``ring_clk``  flops      99  0.563 ns  0.571 ns  0.009 ns
-ΣCnD       typ     ``clk``       flops  18,652  1.058 ns  1.245 ns  0.187 ns
-ΣCnD       typ     ``clk``       SRAMs      16  0.930 ns  1.072 ns  0.142 ns
-ΣCnD       typ     ``ring_clk``  flops      99  0.363 ns  0.368 ns  0.006 ns
-ΣCnD       fast    ``clk``       flops  18,652  0.700 ns  0.849 ns  0.149 ns
-ΣCnD       fast    ``clk``       SRAMs      16  0.624 ns  0.717 ns  0.093 ns
-ΣCnD       fast    ``ring_clk``  flops      99  0.251 ns  0.255 ns  0.004 ns
+base       slow    ``clk``       flops  18,175  1.747 ns  2.029 ns  0.282 ns
+base       slow    ``clk``       SRAMs      16  1.575 ns  1.674 ns  0.099 ns
+base       slow    ``ring_clk``  flops      99  0.591 ns  0.596 ns  0.005 ns
+base       typ     ``clk``       flops  18,175  1.099 ns  1.275 ns  0.175 ns
+base       typ     ``clk``       SRAMs      16  0.994 ns  1.062 ns  0.068 ns
+base       typ     ``ring_clk``  flops      99  0.386 ns  0.389 ns  0.003 ns
+base       fast    ``clk``       flops  18,175  0.726 ns  0.842 ns  0.117 ns
+base       fast    ``clk``       SRAMs      16  0.665 ns  0.716 ns  0.051 ns
+base       fast    ``ring_clk``  flops      99  0.269 ns  0.272 ns  0.004 ns
+ΣCnD       slow    ``clk``       flops  18,670  1.724 ns  2.104 ns  0.381 ns
+ΣCnD       slow    ``clk``       SRAMs      16  1.544 ns  1.688 ns  0.144 ns
+ΣCnD       slow    ``ring_clk``  flops      99  0.614 ns  0.624 ns  0.009 ns
+ΣCnD       typ     ``clk``       flops  18,670  1.090 ns  1.378 ns  0.288 ns
+ΣCnD       typ     ``clk``       SRAMs      16  0.986 ns  1.063 ns  0.077 ns
+ΣCnD       typ     ``ring_clk``  flops      99  0.402 ns  0.408 ns  0.006 ns
+ΣCnD       fast    ``clk``       flops  18,670  0.719 ns  0.945 ns  0.226 ns
+ΣCnD       fast    ``clk``       SRAMs      16  0.653 ns  0.710 ns  0.057 ns
+ΣCnD       fast    ``ring_clk``  flops      99  0.281 ns  0.287 ns  0.006 ns
 =========  ======  ============  =====  ======  ========  ========  ========
 
 The SRAM sinks are the ``A_CLK`` and ``B_CLK`` pins of the eight SRAMs, which
@@ -344,19 +344,19 @@ port. The scan ports stand on the west edge between y = 394 um and 441 um.
 =====  ============  ============  ============  ===============  ================
 Chain  Clock         Flops, base   Flops, ΣCnD   Input            Output
 =====  ============  ============  ============  ===============  ================
-0      ``clk``       2,594         2,665         ``scan_in[0]``   ``scan_out[0]``
-1      ``clk``       2,594         2,665         ``scan_in[1]``   ``scan_out[1]``
-2      ``clk``       2,594         2,665         ``scan_in[2]``   ``scan_out[2]``
-3      ``clk``       2,594         2,665         ``scan_in[3]``   ``scan_out[3]``
-4      ``clk``       2,594         2,664         ``scan_in[4]``   ``scan_out[4]``
-5      ``clk``       2,594         2,664         ``scan_in[5]``   ``scan_out[5]``
-6      ``clk``       2,593         2,664         ``scan_in[6]``   ``scan_out[6]``
+0      ``clk``       2,597         2,668         ``scan_in[0]``   ``scan_out[0]``
+1      ``clk``       2,597         2,667         ``scan_in[1]``   ``scan_out[1]``
+2      ``clk``       2,597         2,667         ``scan_in[2]``   ``scan_out[2]``
+3      ``clk``       2,596         2,667         ``scan_in[3]``   ``scan_out[3]``
+4      ``clk``       2,596         2,667         ``scan_in[4]``   ``scan_out[4]``
+5      ``clk``       2,596         2,667         ``scan_in[5]``   ``scan_out[5]``
+6      ``clk``       2,596         2,667         ``scan_in[6]``   ``scan_out[6]``
 7      ``ring_clk``  99            99            ``scan_in[7]``   ``scan_out[7]``
 =====  ============  ============  ============  ===============  ================
 
-The chains hold 18,256 flops in the base (run r26) and 18,751 in the ΣCnD
-revision (run r27). The longest takes 2,594 shift cycles in the base, 103.8 us
-at 40 ns, and 2,665 in the ΣCnD revision, 106.6 us. The order of each chain is in
+The chains hold 18,274 flops in the base (run r28) and 18,769 in the ΣCnD
+revision (run r29). The longest takes 2,597 shift cycles in the base, 103.9 us
+at 40 ns, and 2,668 in the ΣCnD revision, 106.7 us. The order of each chain is in
 ``reports/scan_chains.tsv`` of each revision's build folder.
 
 

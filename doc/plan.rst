@@ -848,7 +848,8 @@ of cells, from the gap's edge to the channel's far side, and closes the strips
 at the die edge, where no pin lies, to signal routes on Metal1 to Metal5. At
 36 um, the width of release 1.2's first layouts, the ΣCnD revision's global
 routing overflowed by 69 tracks across the demap pairs' mouths once clock
-recovery grew (run r26); at 44 um it overflows by one, and at 54 um by four.
+recovery grew (run r26); at 44 um it overflows by one to five tracks, one on
+each edge (runs r26 to r29), and at 54 um by four (run r26).
 
 Results
 -------

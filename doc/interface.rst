@@ -102,7 +102,13 @@ Line format
 Both line streams carry the OPU2 payload area in words of 16 bytes. A word
 counts only when its ``valid`` is 1, and words with ``valid`` at 0 carry
 nothing. A stream may be valid in any pattern, up to every cycle. An OTU2 line
-at 137.5 MHz is valid on about 57% of the cycles. A frame is 952 valid words,
+at 137.5 MHz is valid on about 57% of the cycles. The loops' settled figures
+(no event counter moving, Client buses, Output; S staying 0 for a client in
+bursts, Cm) hold for a line whose valid words stay within 16 of a constant
+rate, as a framer's stream does, and for a client whose words stay within 12
+entries a slot of a constant rate. Other patterns are carried by the same
+rules, but the mapper store can then run empty (``MAP_EMPTY[c]`` counts), and
+two held windows in a row at a crest of the fill give Pserver for a period. A frame is 952 valid words,
 and a multiframe of 8 frames (7616 valid words) is one GMP period. ``*_frame``
 is 1 with ``valid`` on the first word of each frame, and ``*_mframe`` is 1 with
 ``valid`` and ``*_frame`` on the first word of frame 0. The frame index f (0 to
@@ -371,9 +377,10 @@ the number of stuff GMP words that the channel sends in the window in cycles
 in which the mapper store region of one of its slots holds 24 entries or more,
 where its ready bit is 0 or falls again after each word (Client buses,
 Input). A window in which such a region holds 24 entries or more in every
-cycle is a held window. S counts only in a window that belongs to two or more
-held windows in a row, and in the window right after them; in every other
-window S is 0. At each window close, for a channel with n slots in the
+cycle is a held window. S counts in a held window that follows another held
+window, and in the window right after two or more held windows in a row. In
+every other window, the first held window of a run included, S is 0. At each
+window close, for a channel with n slots in the
 next-period map:
 
 #. e = F − 256·n, where F is the mapper store fill of the channel in bytes
@@ -385,12 +392,14 @@ next-period map:
 
 At the limit the client is held back, and B counts only the bytes that the
 line drains, whatever the client's rate. n·S adds the bytes that the channel
-could have carried in those cycles, so that a held window gives Pserver. A
+could have carried in those cycles, so that a held window that follows
+another gives Pserver. A
 client that runs faster than its channel stays at the limit until it is freed.
 A client that delivers at about its channel's rate in bursts of up to 12
 entries a slot can stay at the limit for a window and more, but the fill error
 then raises Cm above its rate, and it leaves the limit before two whole windows
-have passed, so S stays 0. The window after the held windows still counts,
+have passed, so S stays 0 on a line and client within the timing that Line
+format states. The window after the held windows still counts,
 because its first frame drains at the Cm of the held windows. A channel at
 Pserver sends no stuff, so S adds nothing there.
 
@@ -669,7 +678,8 @@ keeps each channel's demap fill near 256 bytes per slot. An NCO reads at most
 n/8 words a cycle, so a fill that an output stall raised comes back only while
 the channel's rate is below that. On a line valid on every cycle a channel at
 Pserver keeps it. With ``client_out_ready`` held at 1 in sustained operation,
-no event counter moves once the Cm and clock recovery loops have settled.
+no event counter moves once the Cm and clock recovery loops have settled, on a
+line and client within the timing that Line format states.
 
 The start and dry rules use the fill in client words, which is the demap
 store's count of complete entries in the region of the channel's lowest slot,

@@ -33,9 +33,9 @@ module gmp_cm_gen
   // than the line drains, so B alone does not show its rate; n bytes for each
   // such stuff word are the bytes that the channel could have carried. At most
   // 2 * 7616 in a window, so 14 bits hold them; the count saturates all the same.
-  // They count only in two or more windows in a row in which the store was at
-  // the limit in every cycle, and in the window after them, in which the
-  // client is freed. A client that reaches the limit in its own bursts is not
+  // They count only in a window at the limit in every cycle that follows
+  // another such window, and in the window after two or more of them, in which
+  // the client is freed. A client that reaches the limit in its own bursts is not
   // held back for two whole windows, so it gets no such bytes.
   logic [CHANNELS-1:0][13:0] held_q;
   logic [CHANNELS-1:0][13:0] window_held_q;

@@ -106,7 +106,7 @@ module cm_gen_tb;
 
   // the Cm rule, from the inputs of one close; held_words is the window's count of stuff GMP words
   // sent while the ready was held low by the fill, each of which counts as n bytes in a run of two or
-  // more whole held windows and in the window after it
+  // more whole held windows, the first of them excepted, and in the window after them
   function automatic void reference_close(int channel, int bytes, int entries, int held_words);
     int n;
     int error;
